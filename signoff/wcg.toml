@@ -2,10 +2,14 @@ include = "signoff/wcg.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder; make's WORK
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/wcg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wcg/base/6_final.odb"
-gds = "build/flow/results/asap7/wcg/base/6_final.gds"
+synth = "$work/results/asap7/wcg/base/1_2_yosys.v"
+odb = "$work/results/asap7/wcg/base/6_final.odb"
+gds = "$work/results/asap7/wcg/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -65,3 +69,9 @@ reason = "request and acknowledge toggles, and the core's reset state into pclk"
 scheme = "qualified"
 from = ["u_apb.u_bridge.hold_write", "u_apb.u_bridge.hold_address", "u_apb.u_bridge.hold_wdata", "u_apb.u_regs.response_rdata", "u_apb.u_regs.response_error"]
 reason = "held while the toggle crosses; read only after the synchronized toggle changes"
+
+# APB byte offset
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers and the table window are word-aligned, so the byte offset within a word is not decoded"
