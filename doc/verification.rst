@@ -128,13 +128,19 @@ against a bar of 14. We looked at each survivor:
      - The engine's clock then runs whenever CTRL.enable is set. Only power changes.
    * - 21
      - Low bit of a Cholesky block's lane count stuck at 1
-     - A two-column last block then schedules a third column beyond the last pilot. Its lane computes nothing that is written or read back.
+     - The value differs only when the last block has two columns (16 pilots or fewer, N = 2, 5, 8, 11, 14), and only for that block's first column, where job_active is never set. The entry is then sent from the job_start branch, and job_high is read only while job_active is set, so the mutant is equivalent at three lanes.
    * - 22
      - ``phase == IDLE`` stuck true for one phase bit in the column counter's clear
      - The clear also needs solve_start, which the memory ports raise only while the solver is idle.
    * - 29
      - Address bit 1 of the solver's reciprocal queue stuck at 0
-     - No stimulus we found puts more than two entries in that queue.
+     - The solver's schedule depends on the pilot count alone, because it has no stall input and owns its memory set while it runs. A probe run over every count from 1 to 16 never saw more than one entry in the queue, since each reciprocal leaves within the 16 cycles before the next one arrives. The write index never reaches 2, so the mutant is equivalent at three lanes.
+
+So 21 and 29 can't be caught by any test at the ports, and neither can
+10 and 20 without looking at the clock gates, which a bench that also runs
+on flat netlists cannot do. The probe run that settled 21 and 29 used a
+scratch copy of the bench with an internal probe and is not part of the
+testbench.
 
 The control survivors 90, 94 and 109 are a lost reset on two valid
 pipelines, which the 64-cycle minimum reset flushes from their inputs
