@@ -59,12 +59,12 @@ place: floorplan
 # them back on it, then repair hold at the slow and fast corners.
 cts: place
 	$(STAGE) cts $(RESULTS)/4_cts.odb $(STAMPS)/place flow/backend.mk flow/cts.mk flow/cts.tcl \
-	    flow/cts_repair.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+	    flow/cts_repair.tcl flow/cts_balance.tcl flow/timing_summary.tcl constraints/func.sdc -- \
 	    $(ORFS_BACKEND) do-4_1_cts do-4_cts
 
 # Routing and filler
 route: cts
-	$(STAGE) route $(RESULTS)/5_route.odb $(STAMPS)/cts flow/route.mk \
+	$(STAGE) route $(RESULTS)/5_route.odb $(STAMPS)/cts flow/route.mk flow/global_route_layers.tcl flow/port_buffers.tcl \
 	    flow/global_route_report.tcl flow/detail_route_report.tcl flow/fill_report.tcl -- \
 	    $(ORFS_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -99,7 +99,7 @@ check-backend:
 # Every step runs, and the target fails if any of them did.
 signoff: views
 	@status=0; \
-	signoff run signoff/wcg.toml || status=1; \
+	signoff run signoff/wcg.toml -D work=$(WORK) || status=1; \
 	$(MAKE) --no-print-directory check check-backend || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	bash tests/scan/run.sh $(RESULTS)/6_final.odb build/scan/final || status=1; \

@@ -31,16 +31,31 @@ export WCG_CLOCK_SLEW = 60
 
 # Repair after the tree
 # The stock repair in the tree step runs before the constraints see the
-# propagated clock, so the hook repairs instead. Setup is repaired only when
-# WCG_SETUP_REPAIR is 1. While the RTL is still being timed it ran for over
-# 20 minutes and recovered a tenth of the negative slack, and neither
-# -max_passes nor -max_iterations bounded it. Hold keeps 10 ps for the
-# difference between this block alone and flat timing at the top. Its buffers
-# are capped at 1% of the instances for now. The tree's branches are far
-# enough apart that 8,970 endpoints fail hold, led by scan inputs, and at the
-# rate seen a full repair would take about an hour.
+# propagated clock, so the hook repairs instead, after balancing the tree
+# (flow/cts_balance.tcl). Setup is repaired when WCG_SETUP_REPAIR is 1: on
+# the unbalanced tree of run B1 it ran for over 20 minutes and recovered a
+# tenth of the negative slack, so it waited for the balanced tree. Hold keeps
+# 10 ps for the difference between this block alone and flat timing at the
+# top, and its buffers are capped at 3% of the instances so that a tree that
+# went wrong ends the stage in bounded time.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
-export WCG_SETUP_REPAIR       = 0
-export WCG_HOLD_BUFFER_PERCENT = 1
+export WCG_SETUP_REPAIR       = 1
+
+# The last-gasp pass of setup repair ran for over 20 minutes on the balanced
+# tree (B3) and moved the worst slack by 0.1 ps, so it is skipped.
+export SKIP_LAST_GASP = 1
+export WCG_HOLD_BUFFER_PERCENT = 3
+
+# Design repair after the tree keeps a fifth of the slew and capacitance
+# limits in hand. Without it, the test-enable nets of the clock gates came
+# out of routing at 385 ps against 320 in run R1.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# Balancing (flow/cts_balance.tcl): window and pad step at SS in ps
+export WCG_BALANCE_WINDOW = 45
+export WCG_BALANCE_STEP   = 22
+export WCG_BALANCE_ROUNDS = 10
+export WCG_SPLIT_SLEW     = 60

@@ -78,9 +78,22 @@ foreach entry $::wcg_memory_clocks {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Balancing
+# The tree builder leaves the registers spread over about 200 ps at SS (run
+# 03). Clock nets with a slow pin are split and the early branches padded,
+# with clock wires estimated on M5 as the tree was built (flow/cts.tcl) and
+# as they are routed (flow/global_route_layers.tcl). The new buffers are then
+# legalized.
+set_propagated_clock [all_clocks]
+source $::env(WCG_FLOW)/cts_balance.tcl
+::wcg_balance::run clk
+detailed_placement
+estimate_parasitics -placement
+::wcg_balance::report clk "after legalization"
+
 # Constraints with the built tree
 # Port budgets are measured from the tree's mean arrival, so the constraints
-# are read again now that the clock is propagated.
+# are read again now that the tree is balanced.
 set ::clock_tree_built 1
 read_sdc $::env(WCG_SDC_FILE)
 
@@ -98,10 +111,21 @@ set_case_analysis 0 [get_ports scan_en]
 if {$::env(WCG_SETUP_REPAIR)} {
     repair_timing_helper -setup
 }
-# The buffer cap ends hold repair with RSZ-0060, which is expected here.
+# Hold is repaired with scan_en free, so that the scan paths into SI, which
+# the functional mode does not time, get their hold buffers too: shift mode
+# uses the same tree. scan_en's own paths to the SE pins are timed in
+# neither mode, since each holds scan_en by case analysis, so they are left
+# out here. With them in, the first hold repair of B3 found 9,304
+# endpoints, led by an SE pin at -99.6 ps, and was stopped after 40 minutes
+# and several thousand buffers. The buffer cap ends hold repair with
+# RSZ-0060 if it is reached; the summary below then shows what is left.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(WCG_HOLD_BUFFER_PERCENT)} message]} {
     puts "Hold repair stopped: $message"
 }
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect

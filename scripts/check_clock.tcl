@@ -44,6 +44,9 @@ switch -glob -- $parasitics {
         read_spef $spef
     }
     placement {
+        # Clock nets are routed on M5 to M7 (flow/route.mk), so their
+        # estimate takes M5's resistance and capacitance.
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
     default {
