@@ -10,6 +10,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # Global route
+# Scan port buffers, and clock nets on M4 to M7, where the tree was
+# estimated and balanced.
+export PRE_GLOBAL_ROUTE_TCL  = $(WCG_FLOW)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WCG_FLOW)/global_route_report.tcl
 
 # Detailed route and filler
