@@ -58,6 +58,11 @@ sees a request end without tap_last and must drop it.
 Port timing
 -----------
 
+The block is one flat level with no partition below it, so its flat
+timing on the routed and extracted layout is the sign-off timing. Setup and
+hold are reported in both modes at SS and FF from that layout, and no
+separate hierarchical analysis exists.
+
 Input and output budgets count from the mean clock arrival at the block's
 registers. The request inputs may arrive 410 ps and the tap outputs leave
 460 ps into the period. APB has 5 ns each way. Each port is driven by a

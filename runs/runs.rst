@@ -99,3 +99,13 @@ without macros. A dash means the stage was not reached.
      - \-
      - \-
      - 03-first-backend
+   * - R1
+     - B1's global route
+     - GDS, layout sign-off groups
+     - -345.4
+     - -1,077
+     - -156.7
+     - 0
+     - 127 in 107 of 532 windows
+     - 15,156
+     - 04-first-gds

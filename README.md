@@ -11,11 +11,12 @@ outline whose northeast corner is left to the channel estimator's SRAMs.
 
 ![Placement P4, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, macros grey](runs/placement-p4.png)
 
-The picture shows placement P4 (runs/02-placement-timing.rst).
+The picture shows placement P4 (run records, placed timing).
 
-**Status: not signed off.** The design meets timing at placement. The
-clock tree has been built once on it and misses its skew target, and
-routing, the final layout and a whole sign-off run are open work (below).
+**Status: not signed off.** The RTL is frozen at 4b3ffc7. The design
+meets timing at placement, and the clock tree now meets its skew target
+at the tree stage (B3). Routing of B3, its final layout and a whole
+sign-off run are the open work, listed below with every known miss.
 
 ## Targets
 
@@ -27,20 +28,31 @@ measured yet.
 | Function, bit-exact against the model | all beats | 10 of 10 bench runs pass | `signoff --only bench`, 4b3ffc7 |
 | Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | bench workload, 4b3ffc7 |
 | Column recurrence | at most 18 cycles | 16 cycles | solver unit bench, 4b3ffc7 |
-| Cells | about 50,000 (estimate) | 104,750 synthesized, 99,164 placed | runs/01-lanes.rst, P5 |
-| Core clock, setup at SS, placed | 1017.25 ps | -0.3 ps worst slack | P5 |
-| Setup and hold after the clock tree, SS | no negative slack | -142.5 ps setup, -205.0 ps hold (miss) | B2 |
+| Cells | about 50,000 (estimate) | 104,750 synthesized, 99,195 placed | run records, lanes; P6 |
+| Core clock, setup at SS, placed | 1017.25 ps | -2.3 ps worst slack | P6 |
+| Setup and hold after the clock tree, SS | no negative slack | see B3 in the run table | B3 |
 | Setup and hold after routing, SS and FF, both modes | no negative slack | open | |
-| Core skew | at most 80 ps | 200 ps at SS (miss, placement estimates) | B2, runs/03-first-backend.rst |
+| Core skew | at most 80 ps | 58.2 ps at SS after the tree (placement estimate, clock wires on M5) | B3 |
+| Clock-pin slew at TT | at most 60 ps | 54.4 ps on B2's tree after balancing (placement estimate) | run records, balanced tree |
 | Idle power / full load | at most 15% | 4.3% (estimate: placed netlist, ideal clocks) | scripts/power.py on P2 |
 | Partial load / full load | at most 40% | 28.1% (same estimate) | scripts/power.py on P2 |
 | Flops behind clock gates | at least 90% | 98.2% | scripts/gated_flops.tcl on P2 |
-| SLVT share of cells | at most 32% | 15.2% at placement | P5 |
-| Utilization over the L at placement | (52% at the final layout) | 45.5% | P5 |
-| Utilization over the L | 52% in the final layout | open | |
-| Static IR drop per rail | at most 3% | open | |
+| SLVT share of cells | at most 32% | 15.2% at placement | P6 |
+| Utilization over the L | 52% in the final layout | 45.5% at placement, final open | P6 |
+| Static IR drop per rail | at most 3% | open on the current grid | |
 | Line and branch coverage | at least 90% | 99.7% and 98.5% | `signoff --only coverage`, 4b3ffc7 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 (a listed miss) | `signoff --only mutants`, 4b3ffc7 |
+
+## RTL freeze
+
+The RTL is frozen at commit 4b3ffc7, the last commit that touched rtl/.
+From here an RTL change needs a reason from a report, a review or a
+failing test. The outline stays as the specification derives it (section
+Floorplan): a box of 270.864 x 179.820 um with a northeast notch of
+90.288 x 89.910 um. The synthesized standard-cell area is 12,565 um2
+(13,762 um2 placed with scan flops, P6). The utilization that this outline
+gives in the final layout is not measured yet, and at placement it is
+45.5%, under the 52% that the outline was sized for.
 
 ## Layout of the repository
 
@@ -70,25 +82,35 @@ Icarus Verilog 13, KLayout and Python 3.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench and mutants groups, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs' content changed |
+| `make final` | The clock tree, routing, the final layout and GDS |
+| `make signoff` | Everything above, the hand-off views, the whole `signoff run` and the project's own checks |
 | `make model-test` | The model's tests |
 | `python3 model/gen_cases.py` | Writes the vectors in tests/cases/ |
 | `bash tests/xcheck/run.sh` | Four-state reset check in Icarus |
 | `python3 scripts/power.py` | Power at full, partial and idle load from the bench's activity |
 | `bash tests/scan/run.sh DB` | Scan shift through every chain of a stitched database |
 
-`bash .ci/run` installs what it needs and runs `make ci`.
+`bash .ci/run` installs what it needs and runs `make ci`. `make WORK=DIR`
+runs the flow in another work folder, and `signoff run signoff/wcg.toml -D
+work=DIR` judges it.
 
 ## Open items
 
-- The clock tree misses core skew (200 ps at SS against 80) and the
-  clock-pin slew limit, so setup and hold fail after it; the cause and
-  next fixes are in runs/03-first-backend.rst. Detailed routing, the
-  final layout, hand-off views and a whole `signoff run` (`make signoff`)
-  have not run yet.
+- Routing, the final layout and the whole sign-off run of B3 have not
+  finished. The first GDS (run R1, on an older placement and tree) showed
+  what the layout checks find: DRC markers on the old grid's via stacks,
+  which the grid now avoids, unbuffered scan ports, which now get a
+  buffer, and slew misses on the clock gates' test enables, which design
+  repair now keeps a margin for.
+- Setup after the tree is short by some tens of ps at SS, because the
+  skew that remains (about 60 ps) falls on paths that placement met with
+  ideal clocks. No ECO stage has run yet.
 - The cell count is about twice the plan's estimate. The choice of three
-  lanes and its cost are in runs/01-lanes.rst.
-- Mutants: 25 of 30 caught, one short of the bar; the survivors are
-  analysed in doc/verification.rst and listed in signoff/pending.
+  lanes and its cost are in the run records (lanes).
+- Mutants: 25 of 30 caught, one short of the bar. Two survivors are
+  equivalent at three lanes and two change only the clock gates; the
+  analysis is in the verification notes (Mutants) and the miss stands in
+  signoff/pending.
 - Power so far rests on the placed netlist with estimated parasitics and
-  ideal clocks (doc/power.rst); skew, IR drop and utilization at the
+  ideal clocks (Power and scan checks). IR drop and utilization at the
   final layout are not measured yet.
