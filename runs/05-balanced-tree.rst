@@ -60,21 +60,83 @@ The last row shows how much the result depends on the wire estimate, and
 is why the clock nets are held to the upper layers. The clock-pin slew at
 TT fell to 54.4 ps at most, with no pin over 60 ps.
 
-In the flow (B3, on placement P5) the script split 25 nets in three rounds
-and added 27 pad buffers in five rounds:
+In the flow (B3) the grid had changed after run R1, so make placed the
+design again (P6: 99,195 cells, -2.3 ps at SS, 15.2% SLVT) before the
+tree. The script split 25 nets and added 24 pad buffers in five rounds:
 
 ::
 
-    Clock balance before: 14029 sinks of clk, 597.9 to 797.1 ps at the slow corner, spread 199.2 ps
-    Clock balance round 5, 1 buffers: 14029 sinks of clk, 734.1 to 796.2 ps at the slow corner, spread 62.2 ps
-    Clock balance after legalization: 14029 sinks of clk, 731.0 to 796.7 ps at the slow corner, spread 65.6 ps
+    Clock balance before: 14029 sinks of clk, 600.6 to 800.2 ps at the slow corner, spread 199.6 ps
+    Clock balance round 5, 3 buffers: 14029 sinks of clk, 737.1 to 794.5 ps at the slow corner, spread 57.4 ps
+    Clock balance after legalization: 14029 sinks of clk, 737.1 to 795.4 ps at the slow corner, spread 58.2 ps
 
 Repair after the tree
 ---------------------
 
-Design repair put 674 buffers on nine nets, mostly scan_en and the clock
+Design repair put 871 buffers on 21 nets, mostly scan_en and the clock
 gates' test enables. Setup repair took the worst slack at SS from -99.8
-to -27.6 ps in 673 iterations and then spent over 20 minutes in its
-last-gasp pass for 0.1 ps, so that pass is now skipped. Hold repair found
-9,304 endpoints, most of them scan_en's paths to the scan flops' SE pins,
-which are timed here because scan_en is left free for hold repair.
+to -27.6 ps on the first attempt, then spent over 20 minutes in its
+last-gasp pass for 0.1 ps. Its hold repair found 9,304 endpoints, led by
+an SE pin at -99.6 ps. scan_en's paths to the SE pins are timed in
+neither mode, so the second attempt left them out of hold repair and
+skipped the last-gasp pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - After the tree, B3
+     - Worst slack
+     - Total negative slack
+     - Endpoints
+   * - SS setup, before repair
+     - -99.8 ps
+     - \-
+     - 2,119
+   * - SS setup, after 39 min of repair
+     - -16.3 ps
+     - -0.85 ns
+     - 153
+   * - SS hold, after repair
+     - -69.0 ps
+     - -31.0 ns
+     - \-
+   * - FF hold, after repair
+     - -71.6 ps
+     - -58.4 ns
+     - \-
+
+Hold repair found 9,004 endpoints and stopped at its cap of 3% of the
+instances (3,257 buffers, RSZ-0060), led by tmem's write data pins. We
+counted the endpoints left at FF on the tree's database, with scan_en
+free as in the repair: 3,417 scan inputs (SI), 402 memory input pins and
+275 data inputs. Consecutive flops of a chain can sit on branches up to
+58 ps apart, and the memories' inputs need about 50 ps of hold. The
+database has 106,709 instances.
+
+Global route
+------------
+
+Global route of B3 ended with no overflow after extra iterations, 865,932
+um of wire and at most 36% use on any layer (M2). Clock nets kept to M4
+to M7. Its timing, with global-route parasitics:
+
+::
+
+    slow setup: worst slack -80.3 ps, total negative slack -36203.2 ps
+    slow hold: worst slack -88.6 ps, total negative slack -38079.5 ps
+    fast setup: worst slack 214.3 ps, total negative slack 0.0 ps
+    fast hold: worst slack -82.3 ps, total negative slack -60296.9 ps
+
+Setup at SS reads 64 ps worse than after the tree. Detailed route was
+started on it, since global route's estimate ran 20 to 45 ps pessimistic
+on this kit before and there was no time for another tree in this
+session.
+
+What is left
+------------
+
+The remaining hold misses need either a larger buffer cap, which costs
+area on a block that is already twice the planned size, or chains that
+follow the tree's branches so that a chain's neighbours share a clock
+net. Setup at -16 ps is left to the ECO stage on the routed database.

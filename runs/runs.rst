@@ -109,3 +109,23 @@ without macros. A dash means the stage was not reached.
      - 127 in 107 of 532 windows
      - 15,156
      - 04-first-gds
+   * - P6
+     - 107ea42
+     - placement and repair, new grid
+     - -2.3
+     - -0.020
+     - \-
+     - \-
+     - \-
+     - 13,762
+     - 05-balanced-tree
+   * - B3
+     - 107ea42 (P6)
+     - balanced tree and repair
+     - -16.3
+     - -0.85
+     - -71.6
+     - \-
+     - \-
+     - \-
+     - 05-balanced-tree
