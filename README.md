@@ -9,9 +9,11 @@ which leave two per beat on a 64-bit stream. It is hardened as one flat
 ASAP7 macro, `wcg`, at 983.04 MHz, with five SRAM macros on an L-shaped
 outline whose northeast corner is left to the channel estimator's SRAMs.
 
-![Placement P4, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, macros grey](runs/placement-p4.png)
+![Run B3 after the clock tree, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, macros grey](runs/tree-b3.png)
 
-The picture shows placement P4 (run records, placed timing).
+The picture shows run B3 after the clock tree and its repair (run records,
+balanced tree). The northeast notch is empty. Lanes 0 and 2 each spread
+over both arms, which lengthens their wires.
 
 **Status: not signed off.** The RTL is frozen at 4b3ffc7. The design
 meets timing at placement, and the clock tree now meets its skew target
@@ -30,7 +32,8 @@ measured yet.
 | Column recurrence | at most 18 cycles | 16 cycles | solver unit bench, 4b3ffc7 |
 | Cells | about 50,000 (estimate) | 104,750 synthesized, 99,195 placed | run records, lanes; P6 |
 | Core clock, setup at SS, placed | 1017.25 ps | -2.3 ps worst slack | P6 |
-| Setup and hold after the clock tree, SS | no negative slack | see B3 in the run table | B3 |
+| Setup and hold after the clock tree | no negative slack | SS setup -16.3 ps; hold -69.0 ps at SS, -71.6 ps at FF (miss, hold repair capped) | B3 |
+| Setup at global route, SS | no negative slack | -80.3 ps (global-route estimate), no overflow | B3 |
 | Setup and hold after routing, SS and FF, both modes | no negative slack | open | |
 | Core skew | at most 80 ps | 58.2 ps at SS after the tree (placement estimate, clock wires on M5) | B3 |
 | Clock-pin slew at TT | at most 60 ps | 54.4 ps on B2's tree after balancing (placement estimate) | run records, balanced tree |
