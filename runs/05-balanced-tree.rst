@@ -140,3 +140,6 @@ The remaining hold misses need either a larger buffer cap, which costs
 area on a block that is already twice the planned size, or chains that
 follow the tree's branches so that a chain's neighbours share a clock
 net. Setup at -16 ps is left to the ECO stage on the routed database.
+
+The layout picture of B3 (tree-b3.png beside this record) was drawn from
+the tree's database by scripts/unit_boxes.tcl and scripts/unit_picture.py.
