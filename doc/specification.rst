@@ -453,6 +453,14 @@ records):
    * - Core L (1.08 um margin)
      - 39,814 um2
 
+The RTL is frozen at commit 4b3ffc7, with this outline. The synthesized
+standard-cell area is 12,565 um2, and 13,762 um2 once placed with scan
+flops (P6). At placement the cells, taps and memories fill 45.5% of the
+L, and the figure in the final layout has not been measured yet. If it
+stays under 52%, the allowance above was too generous, and the outline
+will shrink with the next full run. After the freeze an RTL change needs
+a reason from a report, a review or a failing test.
+
 With W = 1.5 H the notch takes a sixth of the box, so the L covers about
 1.25 H^2. H is stepped in pairs of rows so that H/2 falls on a row edge,
 and W is a multiple of 1.296 um so that 2W/3 lies on the site grid and the
