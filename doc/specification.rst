@@ -455,8 +455,9 @@ records):
 
 The RTL is frozen at commit 4b3ffc7, with this outline. The synthesized
 standard-cell area is 12,565 um2, and 13,762 um2 once placed with scan
-flops (P6). At placement the cells, taps and memories fill 45.5% of the
-L, and the figure in the final layout has not been measured yet. If it
+flops (P6). The cells, taps and memories fill 45.5% of the L at placement
+and 48.4% after the clock tree and hold repair (B3). The figure in the
+final layout has not been measured yet. If it
 stays under 52%, the allowance above was too generous, and the outline
 will shrink with the next full run. After the freeze an RTL change needs
 a reason from a report, a review or a failing test.

@@ -40,8 +40,8 @@ measured yet.
 | Idle power / full load | at most 15% | 4.3% (estimate: placed netlist, ideal clocks) | scripts/power.py on P2 |
 | Partial load / full load | at most 40% | 28.1% (same estimate) | scripts/power.py on P2 |
 | Flops behind clock gates | at least 90% | 98.2% | scripts/gated_flops.tcl on P2 |
-| SLVT share of cells | at most 32% | 15.2% at placement | P6 |
-| Utilization over the L | 52% in the final layout | 45.5% at placement, final open | P6 |
+| SLVT share of cells | at most 32% | 15.2% at placement, 15.4% after the tree | P6, B3 |
+| Utilization over the L | 52% in the final layout | 45.5% at placement, 48.4% after the tree, final open | P6, B3 |
 | Static IR drop per rail | at most 3% | open on the current grid | |
 | Line and branch coverage | at least 90% | 99.7% and 98.5% | `signoff --only coverage`, 4b3ffc7 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 (a listed miss) | `signoff --only mutants`, 4b3ffc7 |
@@ -54,8 +54,9 @@ failing test. The outline stays as the specification derives it (section
 Floorplan): a box of 270.864 x 179.820 um with a northeast notch of
 90.288 x 89.910 um. The synthesized standard-cell area is 12,565 um2
 (13,762 um2 placed with scan flops, P6). The utilization that this outline
-gives in the final layout is not measured yet, and at placement it is
-45.5%, under the 52% that the outline was sized for.
+gives in the final layout is not measured yet. It is 45.5% at placement
+and 48.4% after the tree (B3), under the 52% that the outline was sized
+for.
 
 ## Layout of the repository
 
