@@ -100,14 +100,21 @@ work=DIR` judges it.
 
 ## Open items
 
-- Routing, the final layout and the whole sign-off run of B3 have not
-  finished. The first GDS (run R1, on an older placement and tree) showed
-  what the layout checks find: DRC markers on the old grid's via stacks,
-  which the grid now avoids, unbuffered scan ports, which now get a
-  buffer, and slew misses on the clock gates' test enables, which design
-  repair now keeps a margin for.
-- Setup after the tree is short by some tens of ps at SS, because the
-  skew that remains (about 60 ps) falls on paths that placement met with
+- Detailed route of B3 was running when this was written. Its final
+  layout, GDS, hand-off views, the whole sign-off run and the project's
+  own checks on the final layout (skew, clock-pin slew, power, gated
+  flops, scan shift, utilization) have not run on the current grid.
+- The first GDS (run R1, on an older placement and tree) showed what the
+  layout checks find: DRC markers on the old grid's via stacks, which the
+  new grid is meant to avoid but has not been checked against yet,
+  unbuffered scan ports, which now get a buffer, and slew misses on the
+  clock gates' test enables, which design repair now keeps a margin for.
+- Hold after the tree misses by about 70 ps at SS and FF, because hold
+  repair stops at its cap of 3% of the instances. Most of what is left
+  are scan paths into SI, whose neighbours in a chain can sit on clock
+  branches up to 58 ps apart, and the memories' inputs.
+- Setup is -16.3 ps after the tree and -80.3 ps at global route at SS,
+  because the skew that remains falls on paths that placement met with
   ideal clocks. No ECO stage has run yet.
 - The cell count is about twice the plan's estimate. The choice of three
   lanes and its cost are in the run records (lanes).
@@ -116,5 +123,5 @@ work=DIR` judges it.
   analysis is in the verification notes (Mutants) and the miss stands in
   signoff/pending.
 - Power so far rests on the placed netlist with estimated parasitics and
-  ideal clocks (Power and scan checks). IR drop and utilization at the
-  final layout are not measured yet.
+  ideal clocks (Power and scan checks). IR drop at the final layout is
+  not measured on the current grid.
