@@ -133,6 +133,25 @@ started on it, since global route's estimate ran 20 to 45 ps pessimistic
 on this kit before and there was no time for another tree in this
 session.
 
+Detailed route and final report
+-------------------------------
+
+Detailed route took 30 minutes on twelve threads and ended with no
+violations after seven iterations. The flow's final report, with
+parasitics extracted from the routed layout, func mode:
+
+::
+
+    slow setup: worst slack -123.6 ps, total negative slack -47611.2 ps
+    slow hold: worst slack -92.5 ps, total negative slack -48557.8 ps
+    fast setup: worst slack 206.9 ps, total negative slack 0.0 ps
+    fast hold: worst slack -79.5 ps, total negative slack -62014.4 ps
+
+Setup came out 43 ps worse than at global route, not better as before.
+The skew on the extracted layout, the cause of that loss, was not
+measured before this record was written, and neither sign-off nor the
+project's own checks have run on this layout.
+
 What is left
 ------------
 

@@ -129,3 +129,13 @@ without macros. A dash means the stage was not reached.
      - \-
      - \-
      - 05-balanced-tree
+   * - B3 routed
+     - 107ea42 (P6)
+     - detailed route, final report
+     - -123.6
+     - -47.6
+     - -92.5
+     - 0
+     - 0 (router)
+     - \-
+     - 05-balanced-tree

@@ -17,8 +17,9 @@ over both arms, which lengthens their wires.
 
 **Status: not signed off.** The RTL is frozen at 4b3ffc7. The design
 meets timing at placement, and the clock tree now meets its skew target
-at the tree stage (B3). Routing of B3, its final layout and a whole
-sign-off run are the open work, listed below with every known miss.
+at the tree stage (B3). B3 is routed, misses setup and hold after
+extraction, and has not been through a whole sign-off run yet. The open
+work is listed below with every known miss.
 
 ## Targets
 
@@ -34,7 +35,8 @@ measured yet.
 | Core clock, setup at SS, placed | 1017.25 ps | -2.3 ps worst slack | P6 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.3 ps; hold -69.0 ps at SS, -71.6 ps at FF (miss, hold repair capped) | B3 |
 | Setup at global route, SS | no negative slack | -80.3 ps (global-route estimate), no overflow | B3 |
-| Setup and hold after routing, SS and FF, both modes | no negative slack | open | |
+| Setup and hold after routing, func mode | no negative slack | SS setup -123.6 ps, SS hold -92.5 ps, FF hold -79.5 ps (flow's final report, extracted; miss) | B3 |
+| Setup and hold after routing, shift mode | no negative slack | open | |
 | Core skew | at most 80 ps | 58.2 ps at SS after the tree (placement estimate, clock wires on M5) | B3 |
 | Clock-pin slew at TT | at most 60 ps | 54.4 ps on B2's tree after balancing (placement estimate) | run records, balanced tree |
 | Idle power / full load | at most 15% | 4.3% (estimate: placed netlist, ideal clocks) | scripts/power.py on P2 |
@@ -100,10 +102,11 @@ work=DIR` judges it.
 
 ## Open items
 
-- Detailed route of B3 was running when this was written. Its final
-  layout, GDS, hand-off views, the whole sign-off run and the project's
-  own checks on the final layout (skew, clock-pin slew, power, gated
-  flops, scan shift, utilization) have not run on the current grid.
+- B3 is routed with no router violations, and the flow's final report
+  on it misses setup by 123.6 ps and hold by 92.5 ps at SS. The hand-off
+  views, the whole sign-off run and the project's own checks on the final
+  layout (skew, clock-pin slew, power, gated flops, scan shift,
+  utilization) have not run on it yet.
 - The first GDS (run R1, on an older placement and tree) showed what the
   layout checks find: DRC markers on the old grid's via stacks, which the
   new grid is meant to avoid but has not been checked against yet,
