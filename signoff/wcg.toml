@@ -62,7 +62,7 @@ reason = "outside pins; in shift the reset chains shift like any other flop afte
 # APB bridge toggle handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.u_bridge.request", "u_apb.u_regs.acknowledge", "u_rst_core.g_copy[0]*"]
+from = ["u_apb.u_bridge.request", "u_apb.u_regs.acknowledge", "u_rst_core.rst[0]"]
 reason = "request and acknowledge toggles, and the core's reset state into pclk"
 
 [[crossing]]
