@@ -17,11 +17,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
     WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/backend.mk \
     WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/eco.mk \
+    WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 STAGE = STAGE_DIR=$(WORK) STAGE_SETTINGS='$(DONT_USE)' scripts/stage
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route final views signoff check check-backend model-test ci clean
+.PHONY: all synth floorplan place cts route eco final final-steps views signoff check check-backend model-test ci clean
 
 all: place
 
@@ -68,11 +70,25 @@ route: cts
 	    flow/global_route_report.tcl flow/detail_route_report.tcl flow/fill_report.tcl -- \
 	    $(ORFS_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database
+# Clock padding, design, setup and hold repair with the routed layout's
+# extracted parasitics, then the changed nets are routed again (flow/eco.tcl).
+eco: route
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.mk flow/eco.tcl \
+	    flow/cts_balance.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # Final database, extracted timing and GDS
-final: route
-	$(STAGE) final $(RESULTS)/6_final.gds $(STAMPS)/route flow/final.mk flow/final.tcl \
+# The ECO's database stands in for the flow's fill step; the platform has no
+# metal fill rules.
+final: eco
+	$(STAGE) final $(RESULTS)/6_final.gds $(STAMPS)/eco flow/final.mk flow/final.tcl \
 	    flow/final_report.tcl -- \
-	    $(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	    $(MAKE) --no-print-directory final-steps
+
+final-steps:
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS_BACKEND) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views, one corner a session
 views: final

@@ -483,7 +483,10 @@ the south edge under the east arm, and clk, rst_n and the scan ports on
 the south edge under the west arm. The notch holds no rows, cells, pins,
 grid or wires, and every routing layer is blocked there.
 
-The grid has the standard M1 and M2 rails, straps on M5 and M6, and an M8
-and M9 mesh that carries the supply pins. M6 and M8 run in the same
-direction, so the mesh lands on the M5 straps through stacked vias.
-Signals route on M1 to M7.
+The grid has the standard M1 and M2 rails, straps on M5, M6 and M7, and
+an M8 and M9 mesh that carries the supply pins. Each pair of strap layers
+is joined directly, with a wider cut pitch from V6 up: the first grid
+landed the mesh on M5 through stacked vias, whose M6 and M7 pads broke
+M6's maximum width and V7's enclosure (run records, first GDS). The
+whole sign-off run on B3 found no judged DRC marker on the present grid
+in the 101 windows that it drew. Signals route on M1 to M7.
