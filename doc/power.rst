@@ -77,3 +77,9 @@ marker is shifted at 100 MHz on both clocks with scan_en high. On P2's
 netlist chains 0 to 6 hold 1,932 to 1,938 flops and chain 7 holds 86,
 and every bit arrived. A copy with one scan enable left open failed on
 1,269 of that chain's 1,946 bits.
+
+The flush cannot find a net with two drivers that carry the same value
+during shift. On B3's final netlist scan_out[0] had two drivers and a
+loop through its port buffer (run records, sign-off on B3), and the flush
+still passed all eight chains (2,003 flops in chains 0 to 6, 86 in chain
+7); sign-off's structure, equivalence and gate-level checks found it.

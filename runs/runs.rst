@@ -139,3 +139,13 @@ without macros. A dash means the stage was not reached.
      - 0 (router)
      - \-
      - 05-balanced-tree
+   * - B3 sign-off
+     - bc3e4da (B3)
+     - whole sign-off run
+     - -123.6
+     - -48.0
+     - -92.5
+     - \-
+     - 0 in 101 of 504 windows
+     - 14,924
+     - 06-b3-signoff

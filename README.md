@@ -16,10 +16,15 @@ balanced tree). The northeast notch is empty. Lanes 0 and 2 each spread
 over both arms, which lengthens their wires.
 
 **Status: not signed off.** The RTL is frozen at 4b3ffc7. The design
-meets timing at placement, and the clock tree now meets its skew target
-at the tree stage (B3). B3 is routed, misses setup and hold after
-extraction, and has not been through a whole sign-off run yet. The open
-work is listed below with every known miss.
+meets timing at placement. B3, the first layout on the present grid, has
+been through a whole sign-off run (run records, sign-off on B3): 17 groups
+pass, among them drc, lvs, routing, grid and macros, and it fails on
+timing, clocks and slew, and on one net named after the scan_out[0] port
+that it no longer carries, which breaks the final netlist's function.
+The ECO stage on the routed database (`make eco`, run records, ECO)
+renames that net and repairs clock skew, setup and hold with the
+extracted parasitics; its layout, E1, is in progress. The open work is
+listed below with every known miss.
 
 ## Targets
 
@@ -35,16 +40,16 @@ measured yet.
 | Core clock, setup at SS, placed | 1017.25 ps | -2.3 ps worst slack | P6 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.3 ps; hold -69.0 ps at SS, -71.6 ps at FF (miss, hold repair capped) | B3 |
 | Setup at global route, SS | no negative slack | -80.3 ps (global-route estimate), no overflow | B3 |
-| Setup and hold after routing, func mode | no negative slack | SS setup -123.6 ps, SS hold -92.5 ps, FF hold -79.5 ps (flow's final report, extracted; miss) | B3 |
-| Setup and hold after routing, shift mode | no negative slack | open | |
-| Core skew | at most 80 ps | 58.2 ps at SS after the tree (placement estimate, clock wires on M5) | B3 |
-| Clock-pin slew at TT | at most 60 ps | 54.4 ps on B2's tree after balancing (placement estimate) | run records, balanced tree |
+| Setup and hold after routing, func mode | no negative slack | SS setup -123.6 ps, hold -92.5 ps at SS, -82.9 ps at TT, -79.5 ps at FF (miss) | sign-off on B3 |
+| Setup and hold after routing, shift mode | no negative slack | setup met; hold as in func (miss) | sign-off on B3 |
+| Core skew | at most 80 ps | 113.9 ps at SS, 90.4 ps at TT, 77.6 ps at FF on the extracted layout (miss); 58.2 ps at SS estimated at the tree | scripts/check_clock.tcl on B3's final layout |
+| Clock-pin slew at TT | at most 60 ps | 110.1 ps, 12 of 14,410 pins over (miss); sign-off reads 91.0 ps, 11 pins | scripts/check_clock.tcl and sign-off on B3 |
 | Idle power / full load | at most 15% | 4.3% (estimate: placed netlist, ideal clocks) | scripts/power.py on P2 |
 | Partial load / full load | at most 40% | 28.1% (same estimate) | scripts/power.py on P2 |
 | Flops behind clock gates | at least 90% | 98.2% | scripts/gated_flops.tcl on P2 |
-| SLVT share of cells | at most 32% | 15.2% at placement, 15.4% after the tree | P6, B3 |
-| Utilization over the L | 52% in the final layout | 45.5% at placement, 48.4% after the tree, final open | P6, B3 |
-| Static IR drop per rail | at most 3% | open on the current grid | |
+| SLVT share of cells | at most 32% | 15.2% at placement, 15.4% in B3's final layout | P6, B3 |
+| Utilization over the L | 52% in the final layout | 45.5% at placement, 48.4% after the tree and in B3's final layout | P6, B3, scripts/check_layout.tcl |
+| Static IR drop per rail | at most 3% | not judged: sign-off's workload run failed on B3's final netlist (scan_out[0]) | sign-off on B3 |
 | Line and branch coverage | at least 90% | 99.7% and 98.5% | `signoff --only coverage`, 4b3ffc7 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 (a listed miss) | `signoff --only mutants`, 4b3ffc7 |
 
@@ -88,7 +93,8 @@ Icarus Verilog 13, KLayout and Python 3.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench and mutants groups, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs' content changed |
-| `make final` | The clock tree, routing, the final layout and GDS |
+| `make eco` | The clock tree, routing and the ECO stage on the routed database |
+| `make final` | Everything up to the ECO, then the final layout, its extraction and GDS |
 | `make signoff` | Everything above, the hand-off views, the whole `signoff run` and the project's own checks |
 | `make model-test` | The model's tests |
 | `python3 model/gen_cases.py` | Writes the vectors in tests/cases/ |
@@ -102,29 +108,36 @@ work=DIR` judges it.
 
 ## Open items
 
-- B3 is routed with no router violations, and the flow's final report
-  on it misses setup by 123.6 ps and hold by 92.5 ps at SS. The hand-off
-  views, the whole sign-off run and the project's own checks on the final
-  layout (skew, clock-pin slew, power, gated flops, scan shift,
-  utilization) have not run on it yet.
-- The first GDS (run R1, on an older placement and tree) showed what the
-  layout checks find: DRC markers on the old grid's via stacks, which the
-  new grid is meant to avoid but has not been checked against yet,
-  unbuffered scan ports, which now get a buffer, and slew misses on the
-  clock gates' test enables, which design repair now keeps a margin for.
-- Hold after the tree misses by about 70 ps at SS and FF, because hold
-  repair stops at its cap of 3% of the instances. Most of what is left
-  are scan paths into SI, whose neighbours in a chain can sit on clock
-  branches up to 58 ps apart, and the memories' inputs.
-- Setup is -16.3 ps after the tree and -80.3 ps at global route at SS,
-  because the skew that remains falls on paths that placement met with
-  ideal clocks. No ECO stage has run yet.
+- B3's whole sign-off run failed on structure, equiv, rtl, gatesim, power
+  and ir through one cause: flow/port_buffers.tcl moved the scan_out[0]
+  port onto its buffer's new net and left the old net the port's name, so
+  the written netlist gives the port two drivers and a loop. The ECO
+  stage renames such nets; flow/port_buffers.tcl itself still names them
+  so, and is to be fixed at the next run from the tree (it is an input of
+  the route stage).
+- The project's scan flush passed on that netlist: it cannot see two
+  drivers that agree during shift (Power and scan checks).
+- Timing after routing misses on B3: setup -123.6 ps at SS, hold -92.5 ps
+  at SS. The registers of clk spread over 113.9 ps at SS on the extracted
+  layout against 58.2 ps estimated at the tree, so the tree and its
+  repairs are judged on an estimate that the routed layout does not
+  keep. The ECO stage pads the tree on the extracted arrivals (54.8 ps at
+  SS) and repairs setup and hold there; its result is in the run records.
+- Clock-pin slew at TT misses on B3 (up to 110 ps, 12 pins): the tree
+  stage's net splitting ran on the placement estimate, and the ECO stage
+  does not split clock nets yet.
+- Port skew at SS misses on B3 (56.6 ps against 50.9 ps), and 18 pins
+  break the 320 ps slew limit at SS.
+- Utilization over the L is 48.4% in B3's final layout, under the 52%
+  the outline was sized for; the outline would shrink at the next run
+  from the floorplan.
 - The cell count is about twice the plan's estimate. The choice of three
   lanes and its cost are in the run records (lanes).
 - Mutants: 25 of 30 caught, one short of the bar. Two survivors are
   equivalent at three lanes and two change only the clock gates; the
   analysis is in the verification notes (Mutants) and the miss stands in
   signoff/pending.
-- Power so far rests on the placed netlist with estimated parasitics and
-  ideal clocks (Power and scan checks). IR drop at the final layout is
-  not measured on the current grid.
+- Power and IR drop on the final layout are not measured yet: sign-off's
+  workload run failed on B3's final netlist, and the project's power
+  script has so far run on the placed netlist with estimated parasitics
+  and ideal clocks (Power and scan checks).
