@@ -9,8 +9,11 @@ export WCG_ECO_WINDOW       = 45
 # which read setup 60 to 100 ps better than the extracted layout on B3
 export WCG_ECO_SETUP_MARGIN = 10
 export WCG_ECO_HOLD_MARGIN  = 10
-# Hold buffers, percent of the instances; the tree stage stopped at 3%
-export WCG_ECO_HOLD_PERCENT = 6
+# Hold buffers, percent of the instances; the tree stage stopped at 3%. At
+# 6% the ECO on B3 brought hold from -85.6 ps and -69.4 ns to -26 ps of total
+# negative slack within about 2.4% more area, then added buffers for an
+# hour with no gain and was stopped.
+export WCG_ECO_HOLD_PERCENT = 4
 # Share of the failing setup endpoints repaired. With the extracted
 # parasitics setup repair takes about 6 s an iteration: at 10%, as after
 # the tree, it had reached -43 ps after 180 iterations and 25 minutes and was

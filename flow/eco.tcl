@@ -172,6 +172,8 @@ if {[catch {repair_timing -hold -hold_margin $::env(WCG_ECO_HOLD_MARGIN) \
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 write_timing_summary $reports/5_4_eco_hold.txt
+# The repaired database, before legalization, for diagnosis
+orfs_write_db $results/5_4_eco_repaired.odb
 
 # 4. Legalize the new and resized cells only
 set held {}

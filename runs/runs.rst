@@ -149,3 +149,13 @@ without macros. A dash means the stage was not reached.
      - 0 in 101 of 504 windows
      - 14,924
      - 06-b3-signoff
+   * - E1g
+     - 0a3e53e (B3 routed)
+     - ECO repairs, stopped before routing
+     - -27.4 (estimate)
+     - -1.17
+     - -7.1 (repair's figure)
+     - \-
+     - \-
+     - \-
+     - 07-eco

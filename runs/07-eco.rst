@@ -1,0 +1,153 @@
+Run 07: ECO on the routed layout (E1)
+=====================================
+
+Why
+---
+
+B3's tree was balanced, and its timing repaired, with parasitics
+estimated from placement. On the routed and extracted layout (run 06)
+the registers of clk spread over 113.9 ps at SS instead of 58.2 ps, setup
+fell from -16.3 ps after the tree to -123.6 ps, and hold from -69.0 to
+-92.5 ps. A new tree would again be judged on an estimate, so the last
+repairs are made on the routed database with its own extraction.
+
+The stage
+---------
+
+``make eco`` runs flow/eco.tcl on 5_route.odb through the flow's
+environment (settings in flow/eco.mk) and writes 5_4_eco.odb, which the
+final stage takes in place of the flow's fill step. In order:
+
+0. nets that bear a port's name without carrying the port are renamed
+   (scan_out[0], run 06);
+1. the routed layout is extracted and the SPEF read at both corners;
+2. the tree is padded on the extracted arrivals with the balancing script
+   of the tree stage (BUFx4 chains at the load pins of early subtrees,
+   45 ps window at SS), in rounds until no pin qualifies;
+3. the extraction is read again, reduced, and design repair, setup repair
+   (the worst 1% of the endpoints) and hold repair (4% buffer cap, scan
+   inputs included, 10 ps margin) follow; nets that they change are
+   estimated from placement;
+4. new and resized cells are legalized with every other cell locked;
+5. every net whose pins changed or moved loses its wires, the incremental
+   global router gives those nets guides, and detailed route and antenna
+   repair follow;
+6. filler cells and supply connections.
+
+Eight trials ran in this session; each but the last was stopped:
+
+- E1a was stopped early to add the port-net renaming above.
+- E1b stopped in repair_design on EST-0104 (inconsistent parasitics
+  state) after the padding: the padding edits the database outside the
+  resizer. The full placement estimate is now made after the padding,
+  which clears that record, and the extraction is read over it.
+- E1c stopped in repair_timing on GRT-0703 (no routing segment at a pin),
+  with the incremental global router running from the start. It now
+  starts only after the repairs, once the changed nets' wires are gone;
+  each changed net is marked for it by taking one pin off and on again.
+  A trial on 5_route.odb with 29 such nets gave all 29 guides in 10 s.
+- E1d and E1f ran setup repair on 10% of the failing endpoints, as after
+  the tree. With the extracted parasitics it took about 6 s an iteration
+  (2.6 s after the tree) and had reached -49.7 ps (E1d, 190 iterations)
+  and -43.2 ps (E1f, 183 iterations) when each was stopped for time. The
+  stage now repairs the worst 1%. A cap on iterations (-max_iterations
+  120) did not stop E1f at 120 and was dropped.
+- E1e read the extraction reduced from the start. A padded net then lost
+  its model and its registers came 140 ps early, so the padding ran on
+  wrong arrivals (spread 209 ps after the first round). The padding now
+  reads the whole networks, and only the repairs read them reduced, which
+  gives the same slack.
+- E1g ran to the end of hold repair and was stopped there (below).
+- E1h, with the present flow/eco.tcl and flow/eco.mk, was started at the
+  end of the session.
+
+Padding
+-------
+
+E1g (the same in E1c to E1f):
+
+::
+
+    Clock balance ECO, extracted: 14029 sinks of clk, 718.4 to 832.3 ps at the slow corner, spread 113.9 ps
+    Clock balance ECO round 1, 17 buffers: 14029 sinks of clk, 731.0 to 826.9 ps at the slow corner, spread 95.8 ps
+    Clock balance ECO round 2, 15 buffers: 14029 sinks of clk, 755.0 to 831.5 ps at the slow corner, spread 76.5 ps
+    Clock balance ECO round 3, 7 buffers: 14029 sinks of clk, 776.6 to 831.5 ps at the slow corner, spread 54.8 ps
+    Clock balance ECO round 4, 0 buffers: 14029 sinks of clk, 776.6 to 831.5 ps at the slow corner, spread 54.8 ps
+
+Timing after each step of E1g, from the stage's own summaries
+(flow/timing_summary.tcl, func mode, extracted parasitics; the repairs'
+new nets estimated from placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Step
+     - SS setup WNS / TNS
+     - SS hold WNS / TNS
+     - FF hold WNS / TNS
+     - FF setup WNS
+   * - B3 routed, extracted
+     - -123.6 ps / -48.0 ns
+     - -92.5 ps / -48.3 ns
+     - -79.5 ps / -61.4 ns
+     - 192.6 ps
+   * - after 39 pad buffers
+     - -92.1 ps / -26.0 ns
+     - -85.6 ps / -44.9 ns
+     - -84.6 ps / -69.1 ns
+     - 197.0 ps
+   * - after design repair (52 buffers, 11 resized)
+     - -92.1 ps / -24.7 ns
+     - -85.6 ps / -45.0 ns
+     - -84.6 ps / -69.2 ns
+     - 197.0 ps
+   * - after setup repair (1,203 Vt swaps, 46 upsized, 2 buffers, 2 clones)
+     - -27.4 ps / -1.17 ns
+     - -85.6 ps / -45.4 ns
+     - -84.6 ps / -69.4 ns
+     - 197.0 ps
+
+Setup repair took 43 minutes on eight threads for the worst 20 endpoints. Hold repair found
+8,613 endpoints; its own figures (worst slack and total negative slack
+over both corners, 10 ps margin) every 500 iterations:
+
+::
+
+    iteration   area    worst     total
+          0    +0.0%   -85.6   -69372.6 ps
+       1000    +0.8%   -28.1   -34891.9
+       2000    +1.3%   -17.5   -15212.1
+       3000    +1.8%    -8.5    -4381.1
+       4000    +2.3%    -7.1     -121.3
+       4500    +2.6%    -7.1      -26.4
+
+From iteration 4,300 on it added buffers for twenty minutes without
+changing either figure, led by ``u_solver.g_lane[1].u_lane.u_scaler.
+low_product[0][0]/SI``, and with a cap of 6% of the instances it would have
+gone on for about an hour more. It was stopped, so this trial wrote no
+database and its layout was never routed. The cap is now 4%, which the
+repair's area curve reaches near its plateau, and the stage writes the
+repaired database (5_4_eco_repaired.odb) before legalization.
+
+What is not known yet
+---------------------
+
+E1h (the present flow/eco.tcl and flow/eco.mk, on twelve threads) was
+started at the end of the session and had not finished when this record
+was written. Nothing in this record has been routed: the figures
+above are the repair's estimate, with the nets it changed estimated from
+placement, and the routed result may differ by tens of picoseconds, as
+B3's did. Skew, slew, the sign-off run and the project's checks on the
+ECO's layout are still to run.
+
+Weaknesses seen
+---------------
+
+- Setup repair with extracted parasitics takes about 6 s an iteration at
+  this size, more than twice the time after the tree.
+- Hold repair can spend its whole buffer cap on endpoints that it cannot
+  mend; the cap is the only stop.
+- The padding reads arrivals with the whole extracted networks; the
+  padded nets keep their extraction less the moved load pin, so the
+  padded arrivals are estimates until the next extraction.
