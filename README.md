@@ -23,8 +23,12 @@ timing, clocks and slew, and on one net named after the scan_out[0] port
 that it no longer carries, which breaks the final netlist's function.
 The ECO stage on the routed database (`make eco`, run records, ECO)
 renames that net and repairs clock skew, setup and hold with the
-extracted parasitics; its layout, E1, is in progress. The open work is
-listed below with every known miss.
+extracted parasitics. Its trial E1g padded the tree from 113.9 to 54.8 ps
+of skew at SS and read -27.4 ps setup after repair, but hold repair
+stalled and the trial was stopped before routing; E1h, with a lower
+hold-buffer cap, had not finished at the end of the session. No layout
+after the ECO has been routed or signed off. The open work is listed
+below with every known miss.
 
 ## Targets
 
@@ -40,6 +44,7 @@ measured yet.
 | Core clock, setup at SS, placed | 1017.25 ps | -2.3 ps worst slack | P6 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.3 ps; hold -69.0 ps at SS, -71.6 ps at FF (miss, hold repair capped) | B3 |
 | Setup at global route, SS | no negative slack | -80.3 ps (global-route estimate), no overflow | B3 |
+| Setup and hold after the ECO's repairs, before routing | no negative slack | SS setup -27.4 ps (estimate); hold repair stalled at about -7 ps (repair's figure) | E1g |
 | Setup and hold after routing, func mode | no negative slack | SS setup -123.6 ps, hold -92.5 ps at SS, -82.9 ps at TT, -79.5 ps at FF (miss) | sign-off on B3 |
 | Setup and hold after routing, shift mode | no negative slack | setup met; hold as in func (miss) | sign-off on B3 |
 | Core skew | at most 80 ps | 113.9 ps at SS, 90.4 ps at TT, 77.6 ps at FF on the extracted layout (miss); 58.2 ps at SS estimated at the tree | scripts/check_clock.tcl on B3's final layout |
@@ -122,7 +127,10 @@ work=DIR` judges it.
   layout against 58.2 ps estimated at the tree, so the tree and its
   repairs are judged on an estimate that the routed layout does not
   keep. The ECO stage pads the tree on the extracted arrivals (54.8 ps at
-  SS) and repairs setup and hold there; its result is in the run records.
+  SS) and repairs setup and hold there. Its repairs are slow on the
+  extracted parasitics (setup 43 minutes for the worst 1% of endpoints,
+  hold over two hours), and no ECO'd layout has been routed yet (run
+  records, ECO).
 - Clock-pin slew at TT misses on B3 (up to 110 ps, 12 pins): the tree
   stage's net splitting ran on the placement estimate, and the ECO stage
   does not split clock nets yet.
