@@ -65,10 +65,11 @@ From here an RTL change needs a reason from a report, a review or a
 failing test. The outline stays as the specification derives it (section
 Floorplan): a box of 270.864 x 179.820 um with a northeast notch of
 90.288 x 89.910 um. The synthesized standard-cell area is 12,565 um2
-(13,762 um2 placed with scan flops, P6). The utilization that this outline
-gives in the final layout is not measured yet. It is 45.5% at placement
-and 48.4% after the tree (B3), under the 52% that the outline was sized
-for.
+(13,762 um2 placed with scan flops, P6). This outline gives 45.5%
+utilization over the L at placement and 48.4% in B3's final layout
+(scripts/check_layout.tcl), under the 52% that it was sized for; the
+ECO's hold buffers add to that, and the figure after the ECO is not
+measured yet.
 
 ## Layout of the repository
 
