@@ -29,6 +29,14 @@ layout with the flow's extracted SPEF, func mode:
 The tree of B3 was balanced to 58.2 ps at SS with clock wires estimated
 on M5; the extracted layout spreads the registers over 113.9 ps.
 
+In shift mode the same check counts only 161 registers of clk (skew 50.4
+ps at SS, 43.1 ps at TT, 38.7 ps at FF), because OpenSTA passes no edge
+through a clock gate whose test enable is held at 1, so every register
+behind a gate drops out. Its shift figure therefore says nothing about
+the core skew, and the check passes there for that reason; the tree is
+the same in both modes, and the func figures stand for it. This is a
+weakness of the project's check.
+
 What passed
 -----------
 
