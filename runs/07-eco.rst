@@ -59,7 +59,8 @@ Eight trials ran in this session; each but the last was stopped:
   gives the same slack.
 - E1g ran to the end of hold repair and was stopped there (below).
 - E1h, with the present flow/eco.tcl and flow/eco.mk, was started at the
-  end of the session.
+  end of the session and stopped unfinished, during its padding, when the
+  session landed.
 
 Padding
 -------
@@ -134,8 +135,8 @@ What is not known yet
 ---------------------
 
 E1h (the present flow/eco.tcl and flow/eco.mk, on twelve threads) was
-started at the end of the session and had not finished when this record
-was written. Nothing in this record has been routed: the figures
+started at the end of the session and stopped unfinished when the
+session landed. Nothing in this record has been routed: the figures
 above are the repair's estimate, with the nets it changed estimated from
 placement, and the routed result may differ by tens of picoseconds, as
 B3's did. Skew, slew, the sign-off run and the project's checks on the

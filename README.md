@@ -26,7 +26,7 @@ renames that net and repairs clock skew, setup and hold with the
 extracted parasitics. Its trial E1g padded the tree from 113.9 to 54.8 ps
 of skew at SS and read -27.4 ps setup after repair, but hold repair
 stalled and the trial was stopped before routing; E1h, with a lower
-hold-buffer cap, had not finished at the end of the session. No layout
+hold-buffer cap, was stopped unfinished when the session landed. No layout
 after the ECO has been routed or signed off. The open work is listed
 below with every known miss.
 
