@@ -59,7 +59,7 @@ Eight trials ran in this session; each but the last was stopped:
   gives the same slack.
 - E1g ran to the end of hold repair and was stopped there (below).
 - E1h, with the present flow/eco.tcl and flow/eco.mk, was started at the
-  end of the session and stopped unfinished, during its padding, when the
+  end of the session and stopped unfinished, in setup repair, when the
   session landed.
 
 Padding
