@@ -21,3 +21,7 @@ export WCG_ECO_HOLD_PERCENT = 4
 export WCG_ECO_TNS_PERCENT  = 1
 # Rounds of clock padding
 export WCG_ECO_ROUNDS       = 8
+# Hold endpoints that the repair leaves get a buffer each, in up to three
+# rounds of at most this many endpoints, where setup keeps this much slack
+export WCG_ECO_LEFTOVER_LIMIT = 300
+export WCG_ECO_LEFTOVER_SETUP = 40

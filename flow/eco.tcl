@@ -16,7 +16,8 @@
 #      nets that an edit touches are estimated from placement from then on
 #   2. rounds of clock padding (flow/cts_balance.tcl) on the extracted
 #      arrivals: early subtrees get BUFx4 chains at their load pin
-#   3. design repair, setup repair, hold repair (scan inputs included)
+#   3. design repair, setup repair, hold repair (scan inputs included),
+#      a buffer at each hold endpoint that the repair left
 #   4. new and resized cells are legalized, the others stay where they are
 #   5. every net whose pins changed or moved loses its wires and is routed
 #      again: incremental global route, detailed route, antenna repair
@@ -29,6 +30,8 @@
 #   WCG_ECO_HOLD_MARGIN    hold margin in ps
 #   WCG_ECO_HOLD_PERCENT   hold buffer cap, percent of the instances
 #   WCG_ECO_TNS_PERCENT    share of failing setup endpoints repaired
+#   WCG_ECO_LEFTOVER_LIMIT hold endpoints buffered a round after the repair
+#   WCG_ECO_LEFTOVER_SETUP setup slack in ps that such a buffer must leave
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -168,6 +171,57 @@ if {[catch {repair_timing -hold -hold_margin $::env(WCG_ECO_HOLD_MARGIN) \
         -setup_margin $::env(WCG_ECO_SETUP_MARGIN) \
         -max_buffer_percent $::env(WCG_ECO_HOLD_PERCENT) -verbose} message]} {
     puts "ECO: hold repair stopped: $message"
+}
+# 3b. Hold endpoints that the repair left
+# repair_timing -hold can stall on a few endpoints: on B3 (trial E1g) it
+# kept -7.1 ps at u_solver.g_lane[1].u_lane.u_scaler.low_product[0][0]/SI
+# and -26 ps of total while it added buffers for twenty minutes. Each
+# endpoint still below zero gets a BUFx2 (RVT) in front of its pin, where
+# its setup slack keeps WCG_ECO_LEFTOVER_SETUP ps; at most
+# WCG_ECO_LEFTOVER_LIMIT endpoints a round.
+proc ::wcg_eco_hold_leftovers {limit setup_floor cell} {
+    # Path ends are freed by the next search: names and slacks first
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count $limit \
+            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        lappend ends [list [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack]]
+    }
+    set inserted 0
+    set skipped 0
+    foreach end $ends {
+        lassign $end name slack
+        if {[catch {get_pins $name} pin] || $pin eq ""} {
+            puts "ECO: hold leftover $name ($slack ps) is no cell pin, left"
+            incr skipped
+            continue
+        }
+        set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        if {[llength $setup_paths]} {
+            set setup [get_property [lindex $setup_paths 0] slack]
+            if {$setup < $setup_floor} {
+                puts [format "ECO: hold leftover %s %.1f ps left, setup slack %.1f ps" \
+                    $name $slack $setup]
+                incr skipped
+                continue
+            }
+        }
+        # Without names the buffer insertion crashes (makeNewInstName)
+        incr ::wcg_eco_leftover_count
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -buffer_name holdleft_$::wcg_eco_leftover_count \
+            -net_name holdleft_net_$::wcg_eco_leftover_count
+        incr inserted
+    }
+    puts "ECO: hold leftovers: [llength $ends] endpoints, $inserted buffers, $skipped left"
+    return $inserted
+}
+set ::wcg_eco_leftover_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    if {![::wcg_eco_hold_leftovers $::env(WCG_ECO_LEFTOVER_LIMIT) \
+            $::env(WCG_ECO_LEFTOVER_SETUP) BUFx2_ASAP7_75t_R]} {
+        break
+    }
 }
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
