@@ -142,8 +142,22 @@ on flat netlists cannot do. The probe run that settled 21 and 29 used a
 scratch copy of the bench with an internal probe and is not part of the
 testbench.
 
-The control survivors 90, 94 and 109 are a lost reset on two valid
+The control survivors 90 and 109 are a lost reset on two valid
 pipelines, which the 64-cycle minimum reset flushes from their inputs
-anyway, and one bit of the flush timer, which in every run changed only
-the pause before the solver reports done. The miss stands in the pending
-list. We did not change the draw.
+anyway. Survivor 94 inverts bit 1 of the flush timer, which then counts
+10, 11, 8, 5, 6, 7, 4, 1 instead of 8 down to 1. That is eight cycles
+either way and the timer is read nowhere else, so the mutant has no
+effect at all.
+
+To look for a better test, we rebuilt the mutant netlist of that run
+with a scratch copy of the bench that prints every change of every
+output (req_ready, the tap ports, prdata, pready, pslverr, scan_out),
+valid or not. It ran the ten runs of the testbench and two scratch
+stimuli, one with every pilot count from 1 to 16 against 1, 5, 13 and
+48 outputs and one with 60 core resets of 1 to 8 cycles in traffic
+(below the minimum length, so outside the interface). Mutant 0 changed
+10,942 lines of the sizes run's trace. Each of the eight survivors
+changed none in any of the twelve runs. For mutant 20 this rests on the
+traces and on reading the RTL, not on a proof. No test at the ports can
+therefore raise the count to the bar. The miss stands in the pending
+list, and we did not change the draw.
