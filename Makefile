@@ -23,7 +23,7 @@ STAGE = STAGE_DIR=$(WORK) STAGE_SETTINGS='$(DONT_USE)' scripts/stage
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route eco final final-steps views signoff check check-backend model-test ci clean
+.PHONY: all synth floorplan place cts route eco-repair eco final final-steps views signoff check check-backend model-test ci clean
 
 all: place
 
@@ -72,10 +72,15 @@ route: cts
 
 # ECO on the routed database
 # Clock padding, design, setup and hold repair with the routed layout's
-# extracted parasitics, then the changed nets are routed again (flow/eco.tcl).
-eco: route
-	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.mk flow/eco.tcl \
-	    flow/cts_balance.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+# extracted parasitics (flow/eco_repair.tcl), then the changed nets are
+# routed again (flow/eco.tcl).
+eco-repair: route
+	$(STAGE) eco-repair $(RESULTS)/5_4_eco_repaired.odb $(STAMPS)/route flow/eco.mk \
+	    flow/eco_repair.tcl flow/cts_balance.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
+eco: eco-repair
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/eco-repair flow/eco.tcl -- \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final database, extracted timing and GDS

@@ -1,4 +1,4 @@
-# ECO on the routed database (flow/eco.tcl)
+# ECO on the routed database (flow/eco_repair.tcl, flow/eco.tcl)
 # The back end's settings, and the ECO's own.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
@@ -9,11 +9,13 @@ export WCG_ECO_WINDOW       = 45
 # which read setup 60 to 100 ps better than the extracted layout on B3
 export WCG_ECO_SETUP_MARGIN = 10
 export WCG_ECO_HOLD_MARGIN  = 10
-# Hold buffers, percent of the instances; the tree stage stopped at 3%. At
-# 6% the ECO on B3 brought hold from -85.6 ps and -69.4 ns to -26 ps of total
-# negative slack within about 2.4% more area, then added buffers for an
-# hour with no gain and was stopped.
+# Hold buffers, percent of the instances
 export WCG_ECO_HOLD_PERCENT = 4
+# Hold repair stops after this many iterations. On B3 (trials E1g and E1i)
+# it reached -26 ps of total negative slack by iteration 4,300, then went on
+# for an hour at -7.1 ps on one scan input and added about 1,700 buffers
+# with no gain. The 4% cap never stopped it.
+export WCG_ECO_HOLD_ITERATIONS = 4400
 # Share of the failing setup endpoints repaired. With the extracted
 # parasitics setup repair takes about 6 s an iteration: at 10%, as after
 # the tree, it had reached -43 ps after 180 iterations and 25 minutes and was
