@@ -8,7 +8,8 @@
 # Steps:
 #   4. new and resized cells are legalized, the others stay where they are
 #   5. every net whose pins changed or moved loses its wires and is routed
-#      again: incremental global route, detailed route, antenna repair
+#      again: the other nets lose their guides, incremental global route,
+#      detailed route, antenna repair
 #   6. filler cells, supply connections, 5_4_eco.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -103,6 +104,21 @@ dict for {name items} $after_pins {
     }
 }
 puts "ECO: wires removed from $destroyed changed nets, $fresh new nets to route"
+
+# Guides of the nets that keep their wires
+# The routed database keeps every net's guides, and the detailed router
+# routes each net that has guides again, over its wires. In a trial on the
+# repaired database of E1i that gave 3.2 million violations after the first
+# iteration; with the guides of unchanged nets cleared, 30 changed nets on
+# 5_route.odb left 27 after the first iteration.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr cleared
+    }
+}
+puts "ECO: guides cleared on $cleared nets that keep their wires"
 
 # Guides for the changed nets
 # The incremental global router starts only now: with it running during
