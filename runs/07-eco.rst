@@ -14,9 +14,13 @@ repairs are made on the routed database with its own extraction.
 The stage
 ---------
 
-``make eco`` runs flow/eco.tcl on 5_route.odb through the flow's
-environment (settings in flow/eco.mk) and writes 5_4_eco.odb, which the
-final stage takes in place of the flow's fill step. In order:
+``make eco`` runs the ECO through the flow's environment (settings in
+flow/eco.mk) in two stages. ``eco-repair`` (flow/eco_repair.tcl) reads
+5_route.odb and writes the repaired, unlegalized 5_4_eco_repaired.odb;
+``eco`` (flow/eco.tcl) legalizes and routes it into 5_4_eco.odb, which the
+final stage takes in place of the flow's fill step. The split came after
+E1i (below), so that a new routing attempt keeps the three hours of
+repairs. In order:
 
 0. nets that bear a port's name without carrying the port are renamed
    (scan_out[0], run 06);
@@ -25,13 +29,14 @@ final stage takes in place of the flow's fill step. In order:
    of the tree stage (BUFx4 chains at the load pins of early subtrees,
    45 ps window at SS), in rounds until no pin qualifies;
 3. the extraction is read again, reduced, and design repair, setup repair
-   (the worst 1% of the endpoints) and hold repair (4% buffer cap, scan
-   inputs included, 10 ps margin) follow; nets that they change are
-   estimated from placement;
+   (the worst 1% of the endpoints) and hold repair (4,400 iterations, 4%
+   buffer cap, scan inputs included, 10 ps margin) follow; nets that they
+   change are estimated from placement; each hold endpoint still below
+   zero then gets a BUFx2 at its pin where setup keeps 40 ps;
 4. new and resized cells are legalized with every other cell locked;
-5. every net whose pins changed or moved loses its wires, the incremental
-   global router gives those nets guides, and detailed route and antenna
-   repair follow;
+5. every net whose pins changed or moved loses its wires, every other net
+   loses its guides, the incremental global router gives the changed nets
+   guides, and detailed route and antenna repair follow;
 6. filler cells and supply connections.
 
 Eight trials ran in this session; each but the last was stopped:
@@ -131,24 +136,77 @@ database and its layout was never routed. The cap is now 4%, which the
 repair's area curve reaches near its plateau, and the stage writes the
 repaired database (5_4_eco_repaired.odb) before legalization.
 
+E1i
+---
+
+E1i ran ``make final`` on twelve threads from commit d2722a3 (the single
+ECO stage with the hold-leftover buffers). Extraction, padding and setup
+repair repeated E1g to the figure: 39 pad buffers, skew 54.8 ps at SS,
+setup -27.4 ps and -1.17 ns after repair (5_4_eco_setup.txt). Hold repair
+followed E1g's curve and reached the same plateau, -7.1 ps worst and
+-26.4 ps total at iteration 4,300, after 110 minutes. It then kept adding
+buffers for 80 minutes with no gain (area +2.5% to +3.3%); the 4% cap
+never stopped it, so the cap does not count what this repair inserts.
+
+::
+
+         4300 |       1 |      63 |            0 |    +2.5% |  -7.102 | -26.418 | u_solver.g_lane[1].u_lane.u_scaler.low_product[0][0]$_DFF_P_/SI
+         6030 |       1 |     616 |            0 |    +3.3% |  -7.102 | -26.418 | u_solver.g_lane[1].u_lane.u_scaler.low_product[0][0]$_DFF_P_/SI
+
+To try the routing steps on a real repair, the running process's database
+was written out through a debugger at iteration 5,900 and the process
+was stopped. That copy cannot be rebuilt by the flow and serves only as
+a diagnostic. It held 6,341 new and 1,245 resized instances, which
+legalized with a largest move of 14.3 um and no HPWL change. The wires of
+8,878 changed nets were removed. The detailed router's first iteration
+then ended with 3.2 million violations and a stream of internal
+``bp.y() >= ep.y()`` errors, and the trial was stopped.
+
+::
+
+    ECO: 6341 new and 1245 resized instances to legalize
+    ECO: wires removed from 8878 changed nets, 6341 new nets to route
+        Completing 100% with 3202479 violations.
+
+Cause: 5_route.odb keeps guides on all 106,281 routed nets, and the
+detailed router routes every net that has guides again, over its own
+wires. On 5_route.odb, with the wires of 30 nets removed and the guides
+of the other 106,251 cleared, the first iteration left 27 violations
+(pin access 8.7 minutes and the iteration 6 minutes, on ten threads).
+flow/eco.tcl now clears the guides of every net that keeps its wires
+before the incremental global route.
+
+Changes from E1i:
+
+- The ECO is split into the ``eco-repair`` and ``eco`` stages.
+- Hold repair stops after 4,400 iterations (WCG_ECO_HOLD_ITERATIONS),
+  just past the plateau of E1g and E1i.
+- The guides of unchanged nets are cleared before routing.
+
+E1j, with these changes (commit 1039efd, and 9836aba for the guides),
+was started with ``make final`` on twelve threads and was still in setup
+repair when this record was written. Its result is not part of this
+record.
+
 What is not known yet
 ---------------------
 
-E1h (the present flow/eco.tcl and flow/eco.mk, on twelve threads) was
-started at the end of the session and stopped unfinished when the
-session landed. Nothing in this record has been routed: the figures
-above are the repair's estimate, with the nets it changed estimated from
-placement, and the routed result may differ by tens of picoseconds, as
-B3's did. Skew, slew, the sign-off run and the project's checks on the
-ECO's layout are still to run.
+No ECO'd layout has been routed, so nothing above has been signed off.
+The repair figures are estimates, with the nets that the repairs changed
+estimated from placement, and the routed result may differ by tens of
+picoseconds, as B3's did. Whether the iteration cap stops the hold
+repair as intended is not yet seen. Skew, slew, the sign-off run and the
+project's checks on the ECO's layout are still to run.
 
 Weaknesses seen
 ---------------
 
 - Setup repair with extracted parasitics takes about 6 s an iteration at
   this size, more than twice the time after the tree.
-- Hold repair can spend its whole buffer cap on endpoints that it cannot
-  mend; the cap is the only stop.
+- Hold repair stalls on endpoints that it cannot mend, and its buffer
+  cap did not stop it in E1i; the iteration cap is now the stop.
+- Each routing attempt of the ECO costs pin access for the whole chip
+  (8.7 minutes on ten threads) even for a few nets.
 - The padding reads arrivals with the whole extracted networks; the
   padded nets keep their extraction less the moved load pin, so the
   padded arrivals are estimates until the next extraction.

@@ -21,13 +21,16 @@ been through a whole sign-off run (run records, sign-off on B3): 17 groups
 pass, among them drc, lvs, routing, grid and macros, and it fails on
 timing, clocks and slew, and on one net named after the scan_out[0] port
 that it no longer carries, which breaks the final netlist's function.
-The ECO stage on the routed database (`make eco`, run records, ECO)
-renames that net and repairs clock skew, setup and hold with the
-extracted parasitics. Its trial E1g padded the tree from 113.9 to 54.8 ps
-of skew at SS and read -27.4 ps setup after repair, but hold repair
-stalled and the trial was stopped before routing; E1h, with a lower
-hold-buffer cap, was stopped unfinished when the session landed. No layout
-after the ECO has been routed or signed off. The open work is listed
+The ECO on the routed database (`make eco`, run records, ECO) renames
+that net and repairs clock skew, setup and hold with the extracted
+parasitics. Its trials padded the tree from 113.9 to 54.8 ps of skew at
+SS and read -27.4 ps setup and -7.1 ps hold after repair, on estimates.
+Hold repair then stalls, and in trial E1i the routing of a diagnostic
+copy of its repairs failed because the detailed router routed every net
+again. The ECO is now split into a repair stage and a routing stage,
+hold repair stops at a fixed iteration count, and the routing step clears
+the guides of unchanged nets. No layout after the ECO has been routed or
+signed off. The open work is listed
 below with every known miss.
 
 ## Targets
@@ -44,7 +47,7 @@ measured yet.
 | Core clock, setup at SS, placed | 1017.25 ps | -2.3 ps worst slack | P6 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.3 ps; hold -69.0 ps at SS, -71.6 ps at FF (miss, hold repair capped) | B3 |
 | Setup at global route, SS | no negative slack | -80.3 ps (global-route estimate), no overflow | B3 |
-| Setup and hold after the ECO's repairs, before routing | no negative slack | SS setup -27.4 ps (estimate); hold repair stalled at about -7 ps (repair's figure) | E1g |
+| Setup and hold after the ECO's repairs, before routing | no negative slack | SS setup -27.4 ps (estimate); hold repair stalled at about -7 ps (repair's figure) | E1g, E1i |
 | Setup and hold after routing, func mode | no negative slack | SS setup -123.6 ps, hold -92.5 ps at SS, -82.9 ps at TT, -79.5 ps at FF (miss) | sign-off on B3 |
 | Setup and hold after routing, shift mode | no negative slack | setup met; hold as in func (miss) | sign-off on B3 |
 | Core skew | at most 80 ps | 113.9 ps at SS, 90.4 ps at TT, 77.6 ps at FF on the extracted layout (miss); 58.2 ps at SS estimated at the tree | scripts/check_clock.tcl on B3's final layout |
@@ -99,7 +102,7 @@ Icarus Verilog 13, KLayout and Python 3.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench and mutants groups, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs' content changed |
-| `make eco` | The clock tree, routing and the ECO stage on the routed database |
+| `make eco` | The clock tree, routing and the ECO on the routed database (stages eco-repair and eco) |
 | `make final` | Everything up to the ECO, then the final layout, its extraction and GDS |
 | `make signoff` | Everything above, the hand-off views, the whole `signoff run` and the project's own checks |
 | `make model-test` | The model's tests |
@@ -118,9 +121,9 @@ work=DIR` judges it.
   and ir through one cause: flow/port_buffers.tcl moved the scan_out[0]
   port onto its buffer's new net and left the old net the port's name, so
   the written netlist gives the port two drivers and a loop. The ECO
-  stage renames such nets; flow/port_buffers.tcl itself still names them
-  so, and is to be fixed at the next run from the tree (it is an input of
-  the route stage).
+  renames such nets; flow/port_buffers.tcl itself still names them so.
+  Its fix is held back because it is an input of the route stage and
+  would discard the ECO's repairs built on B3's routing.
 - The project's scan flush passed on that netlist: it cannot see two
   drivers that agree during shift (Power and scan checks).
 - Timing after routing misses on B3: setup -123.6 ps at SS, hold -92.5 ps
@@ -130,8 +133,9 @@ work=DIR` judges it.
   keep. The ECO stage pads the tree on the extracted arrivals (54.8 ps at
   SS) and repairs setup and hold there. Its repairs are slow on the
   extracted parasitics (setup 43 minutes for the worst 1% of endpoints,
-  hold over two hours), and no ECO'd layout has been routed yet (run
-  records, ECO).
+  hold about 110 minutes to its plateau), and no ECO'd layout has been
+  routed yet (run records, ECO). The hold repair's buffer cap did not
+  stop it in E1i; an iteration cap now does, not yet seen in a run.
 - Clock-pin slew at TT misses on B3 (up to 110 ps, 12 pins): the tree
   stage's net splitting ran on the placement estimate, and the ECO stage
   does not split clock nets yet.
@@ -142,9 +146,10 @@ work=DIR` judges it.
   from the floorplan.
 - The cell count is about twice the plan's estimate. The choice of three
   lanes and its cost are in the run records (lanes).
-- Mutants: 25 of 30 caught, one short of the bar. Two survivors are
-  equivalent at three lanes and two change only the clock gates; the
-  analysis is in the verification notes (Mutants) and the miss stands in
+- Mutants: 25 of 30 caught, one short of the bar. A scratch bench that
+  traced every output in every cycle saw no change from any survivor, so
+  no test at the ports can reach the bar; the analysis is in the
+  verification notes (Coverage and mutants) and the miss stands in
   signoff/pending.
 - Power and IR drop on the final layout are not measured yet: sign-off's
   workload run failed on B3's final netlist, and the project's power
