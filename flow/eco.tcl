@@ -107,10 +107,9 @@ puts "ECO: wires removed from $destroyed changed nets, $fresh new nets to route"
 
 # Guides of the nets that keep their wires
 # The routed database keeps every net's guides, and the detailed router
-# routes each net that has guides again, over its wires. In a trial on the
-# repaired database of E1i that gave 3.2 million violations after the first
-# iteration; with the guides of unchanged nets cleared, 30 changed nets on
-# 5_route.odb left 27 after the first iteration.
+# routes each net that has guides again. With the guides of unchanged nets
+# cleared, 30 changed nets on 5_route.odb left 27 violations after the
+# first iteration.
 set cleared 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

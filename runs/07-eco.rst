@@ -168,20 +168,30 @@ then ended with 3.2 million violations and a stream of internal
     ECO: wires removed from 8878 changed nets, 6341 new nets to route
         Completing 100% with 3202479 violations.
 
-Cause: 5_route.odb keeps guides on all 106,281 routed nets, and the
-detailed router routes every net that has guides again, over its own
-wires. On 5_route.odb, with the wires of 30 nets removed and the guides
-of the other 106,251 cleared, the first iteration left 27 violations
-(pin access 8.7 minutes and the iteration 6 minutes, on ten threads).
-flow/eco.tcl now clears the guides of every net that keeps its wires
-before the incremental global route.
+5_route.odb keeps guides on all 106,281 routed nets, and the detailed
+router routes every net that has guides again. On 5_route.odb, with the
+wires of 30 nets removed and the guides of the other 106,251 cleared,
+the first iteration left 27 violations (pin access 8.7 minutes and the
+iteration 6 minutes, on ten threads). flow/eco.tcl now clears the guides
+of every net that keeps its wires before the incremental global route.
+That was not the whole cause, though. The diagnostic copy, routed again
+with the guides of its 97,402 unchanged nets cleared, ended the first
+iteration with 3,202,755 violations, as before, and was stopped. For
+comparison, B3's full detailed route ended its first iteration with
+21,086. The cause is not found. Two candidates are the copy itself,
+written from a process stopped at an arbitrary point, and the 7,586 new
+and moved cells, which land in former filler sites that routed wires of
+unchanged nets may cross on M1 and M2. The next step is to route E1j's
+own 5_4_eco_repaired.odb with a violation report after the first
+iteration.
 
 Changes from E1i:
 
 - The ECO is split into the ``eco-repair`` and ``eco`` stages.
 - Hold repair stops after 4,400 iterations (WCG_ECO_HOLD_ITERATIONS),
   just past the plateau of E1g and E1i.
-- The guides of unchanged nets are cleared before routing.
+- The guides of unchanged nets are cleared before routing (needed, but
+  not enough on the diagnostic copy).
 
 E1j, with these changes (commit 1039efd, and 9836aba for the guides),
 was started with ``make final`` on twelve threads and was still in setup
@@ -191,7 +201,9 @@ record.
 What is not known yet
 ---------------------
 
-No ECO'd layout has been routed, so nothing above has been signed off.
+No ECO'd layout has been routed, so nothing above has been signed off,
+and the ECO's routing step is known to fail on the one repaired state it
+has been tried on.
 The repair figures are estimates, with the nets that the repairs changed
 estimated from placement, and the routed result may differ by tens of
 picoseconds, as B3's did. Whether the iteration cap stops the hold

@@ -162,7 +162,7 @@ without macros. A dash means the stage was not reached.
    * - E1i
      - d2722a3 (B3 routed)
      - ECO repairs; hold repair stalled and was stopped; a diagnostic copy
-       of its state routed to 3.2 million violations (guides on every net)
+       of its state routed to 3.2 million violations, cause not found
      - -27.4 (estimate)
      - -1.17
      - -7.1 (repair's figure)

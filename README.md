@@ -26,11 +26,11 @@ that net and repairs clock skew, setup and hold with the extracted
 parasitics. Its trials padded the tree from 113.9 to 54.8 ps of skew at
 SS and read -27.4 ps setup and -7.1 ps hold after repair, on estimates.
 Hold repair then stalls, and in trial E1i the routing of a diagnostic
-copy of its repairs failed because the detailed router routed every net
-again. The ECO is now split into a repair stage and a routing stage,
-hold repair stops at a fixed iteration count, and the routing step clears
-the guides of unchanged nets. No layout after the ECO has been routed or
-signed off. The open work is listed
+copy of its repairs ended the first iteration with 3.2 million
+violations, for a cause not yet found. The ECO is now split into a repair
+stage and a routing stage, hold repair stops at a fixed iteration count,
+and the routing step clears the guides of unchanged nets. No layout
+after the ECO has been routed or signed off. The open work is listed
 below with every known miss.
 
 ## Targets
@@ -135,7 +135,9 @@ work=DIR` judges it.
   extracted parasitics (setup 43 minutes for the worst 1% of endpoints,
   hold about 110 minutes to its plateau), and no ECO'd layout has been
   routed yet (run records, ECO). The hold repair's buffer cap did not
-  stop it in E1i; an iteration cap now does, not yet seen in a run.
+  stop it in E1i; an iteration cap now does, not yet seen in a run. The
+  ECO's routing step failed on a diagnostic copy of E1i's repairs (3.2
+  million violations after the first iteration), cause not yet found.
 - Clock-pin slew at TT misses on B3 (up to 110 ps, 12 pins): the tree
   stage's net splitting ran on the placement estimate, and the ECO stage
   does not split clock nets yet.
