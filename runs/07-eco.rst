@@ -181,9 +181,15 @@ comparison, B3's full detailed route ended its first iteration with
 21,086. The cause is not found. Two candidates are the copy itself,
 written from a process stopped at an arbitrary point, and the 7,586 new
 and moved cells, which land in former filler sites that routed wires of
-unchanged nets may cross on M1 and M2. The next step is to route E1j's
-own 5_4_eco_repaired.odb with a violation report after the first
-iteration.
+unchanged nets may cross on M1 and M2. A further trial used the stage's own steps 4 and 5 on 5_route.odb
+after 300 BUFx2 had been inserted at register inputs across the chip.
+The 300 cells legalized, the wires of 273 changed nets were removed and
+the guides of 106,008 others cleared, and the first iteration ended
+with 1,351 violations, falling to 1,071 partway through the second, when
+it was stopped. The routing step therefore works at that scale, which
+points at the debugger-written copy, or at something that only the full
+repair brings. The next step is to route E1j's own
+5_4_eco_repaired.odb with a violation report after the first iteration.
 
 Changes from E1i:
 
