@@ -17,13 +17,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
     WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/backend.mk \
     WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+ORFS_ECO_SETUP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/eco_setup.mk \
+    WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/eco.mk \
     WORK_HOME=$(ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 STAGE = STAGE_DIR=$(WORK) STAGE_SETTINGS='$(DONT_USE)' scripts/stage
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route eco-repair eco final final-steps views signoff check check-backend model-test ci clean
+.PHONY: all synth floorplan place cts route eco-setup eco-repair eco final final-steps views signoff check check-backend model-test ci clean
 
 all: place
 
@@ -71,16 +73,21 @@ route: cts
 	    $(ORFS_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database
-# Clock padding, design, setup and hold repair with the routed layout's
-# extracted parasitics (flow/eco_repair.tcl), then the changed nets are
-# routed again (flow/eco.tcl).
-eco-repair: route
-	$(STAGE) eco-repair $(RESULTS)/5_4_eco_repaired.odb $(STAMPS)/route flow/eco.mk \
-	    flow/eco_repair.tcl flow/cts_balance.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+# Clock padding, design and setup repair with the routed layout's extracted
+# parasitics (flow/eco_setup.tcl), hold repair (flow/eco_repair.tcl), then
+# the changed nets are routed again (flow/eco.tcl).
+eco-setup: route
+	$(STAGE) eco-setup $(RESULTS)/5_4_eco_setup.odb $(STAMPS)/route flow/eco_setup.mk \
+	    flow/eco_setup.tcl flow/cts_balance.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+	    $(ORFS_ECO_SETUP) run RUN_SCRIPT=$(ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_eco_setup
+
+eco-repair: eco-setup
+	$(STAGE) eco-repair $(RESULTS)/5_4_eco_repaired.odb $(STAMPS)/eco-setup flow/eco.mk \
+	    flow/eco_repair.tcl flow/eco_nets.tcl flow/spef_drop_nets.py flow/timing_summary.tcl -- \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 
 eco: eco-repair
-	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/eco-repair flow/eco.tcl -- \
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/eco-repair flow/eco.tcl flow/eco_nets.tcl -- \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final database, extracted timing and GDS

@@ -1,15 +1,14 @@
 # ECO on the routed database, legalization and routing
 #
 # Run through the flow's environment (make eco). Reads the repaired database
-# of flow/eco_repair.tcl, legalizes the new and resized cells, routes every
-# net that changed against 5_route.odb and writes 5_4_eco.odb, which the
+# of flow/eco_repair.tcl, legalizes the new and resized cells against
+# 5_route.odb, routes the block again and writes 5_4_eco.odb, which the
 # final stage takes in place of 5_route.odb.
 #
 # Steps:
 #   4. new and resized cells are legalized, the others stay where they are
-#   5. every net whose pins changed or moved loses its wires and is routed
-#      again: the other nets lose their guides, incremental global route,
-#      detailed route, antenna repair
+#   5. the block is routed again: global route, detailed route, antenna
+#      repair
 #   6. filler cells, supply connections, 5_4_eco.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,34 +23,8 @@ read_sdc $::env(WCG_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # What each net connected before the repairs
-proc ::wcg_eco_net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend items [list [$bterm getName]]
-        }
-        dict set pins [$net getName] [lsort $items]
-    }
-    return $pins
-}
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $results/5_route.odb
-set routed_block [[$routed_db getChip] getBlock]
-set before_pins [::wcg_eco_net_pins $routed_block]
-set before_insts {}
-foreach inst [$routed_block getInsts] {
-    dict set before_insts [$inst getName] [[$inst getMaster] getName]
-}
-odb::dbDatabase_destroy $routed_db
+source $::env(WCG_FLOW)/eco_nets.tcl
+lassign [::wcg_eco_routed $results/5_route.odb 1] before_pins before_insts
 puts "ECO: [dict size $before_pins] nets and [dict size $before_insts] instances before"
 
 # 4. Legalize the new and resized cells only
@@ -84,61 +57,42 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# 5. Route what changed
-set after_pins [::wcg_eco_net_pins $block]
-set destroyed 0
-set fresh 0
-set changed {}
+# 5. Route the block again
+# Every signal net loses its wires and guides, and the whole block is routed
+# again as the route stage routes it (same layers, adjustments and
+# settings), from the placement with the repairs added. An incremental
+# route (wires of unchanged nets kept, guides for the changed nets from the
+# incremental global router, which then sees only their demand) ended its
+# first iteration with 3.2 million violations on E1i's diagnostic copy,
+# cause not found. The full route is the route stage's own path: on B3,
+# 10 minutes of global and 37 of detailed routing.
+set after_pins [::wcg_eco_net_pins $block 1]
+set changed 0
 dict for {name items} $after_pins {
-    if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $items} {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $items} {
+        incr changed
+    }
+}
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    lappend changed $name
-    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
-    } else {
-        incr fresh
     }
+    $net clearGuides
 }
-puts "ECO: wires removed from $destroyed changed nets, $fresh new nets to route"
+puts "ECO: $changed nets changed; wires and guides removed from $destroyed nets"
 
-# Guides of the nets that keep their wires
-# The routed database keeps every net's guides, and the detailed router
-# routes each net that has guides again. With the guides of unchanged nets
-# cleared, 30 changed nets on 5_route.odb left 27 violations after the
-# first iteration.
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr cleared
-    }
-}
-puts "ECO: guides cleared on $cleared nets that keep their wires"
-
-# Guides for the changed nets
-# The incremental global router starts only now: with it running during
-# repair_timing, the resizer stopped on GRT-0703 (no routing segment at a
-# pin) on nets that still had their detailed wires. It starts after the
-# wires of the changed nets are gone, and each changed net is marked for
-# it by taking one pin off and on again. Routing layers and adjustment are
-# the flow's global route's. The router sees only the changed nets' demand,
-# so its congestion figure is no guide here; the detailed router settles
-# the tracks.
+# Layers as in the route stage (flow/global_route_layers.tcl): clock nets
+# on M4 to M7, where the tree was estimated and balanced
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-foreach name $changed {
-    set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+pin_access
+global_route -congestion_report_file $reports/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \

@@ -1,201 +1,148 @@
-# ECO on the routed database, repairs
+# ECO on the routed database, hold repair
 #
-# Run through the flow's environment (make eco-repair). Reads 5_route.odb,
-# repairs with the extracted parasitics of the routed layout and writes
-# 5_4_eco_repaired.odb, which flow/eco.tcl legalizes and routes.
-#
-# Why: the balanced tree and the timing repair after it were judged with
-# parasitics estimated from placement. On the routed and extracted layout of
-# B3 the registers of clk spread over 113.9 ps at SS against 58.2 ps
-# estimated, and setup fell from -16.3 ps after the tree to -123.6 ps, hold
-# from -69.0 to -92.5 ps (run records, ECO on the routed layout).
+# Run through the flow's environment (make eco-repair). Reads
+# 5_4_eco_setup.odb of flow/eco_setup.tcl with the routed layout's
+# extraction, repairs hold and writes 5_4_eco_repaired.odb, which
+# flow/eco.tcl legalizes and routes. A stage of its own, because hold repair
+# on the extracted parasitics takes hours, and a change here need not repeat
+# the extraction, the padding and the setup repair.
 #
 # Steps:
-#   0. nets that bear a port's name without carrying it are renamed
-#   1. the extracted parasitics of the routed layout at both corners;
-#      nets that an edit touches are estimated from placement from then on
-#   2. rounds of clock padding (flow/cts_balance.tcl) on the extracted
-#      arrivals: early subtrees get BUFx4 chains at their load pin
-#   3. design repair, setup repair, hold repair (scan inputs included),
-#      a buffer at each hold endpoint that the repair left
-#   4. to 6. in flow/eco.tcl
+#   3b. hold repair (scan inputs included) in rounds of buffers at the
+#       failing endpoints
 #
 # Settings (environment):
-#   WCG_ECO_WINDOW         clock padding window in ps at SS
-#   WCG_ECO_ROUNDS         rounds of clock padding
-#   WCG_ECO_SETUP_MARGIN   setup margin in ps
-#   WCG_ECO_HOLD_MARGIN    hold margin in ps
-#   WCG_ECO_HOLD_PERCENT   hold buffer cap, percent of the instances
-#   WCG_ECO_HOLD_ITERATIONS hold repair iterations
-#   WCG_ECO_TNS_PERCENT    share of failing setup endpoints repaired
-#   WCG_ECO_LEFTOVER_LIMIT hold endpoints buffered a round after the repair
-#   WCG_ECO_LEFTOVER_SETUP setup slack in ps that such a buffer must leave
+#   WCG_ECO_SETUP_MARGIN      setup margin in ps
+#   WCG_ECO_HOLD_MARGIN       hold margin in ps
+#   WCG_ECO_HOLD_ROUNDS       rounds of hold buffers
+#   WCG_ECO_HOLD_BUFFER_HOLD  ps of hold that one buffer is counted to mend
+#   WCG_ECO_HOLD_BUFFER_SETUP ps of setup that one buffer is counted to take
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_eco_setup.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 source $::env(WCG_FLOW)/timing_summary.tcl
 
-# Constraints with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(WCG_SDC_FILE)
 set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
 
-# 0. Nets named after a port they do not carry
-# flow/port_buffers.tcl moves an output port onto the buffer's new net and
-# leaves the old net its name. Where that name is the port's own (scan_out[0]
-# on B3), the written netlist joins the two nets: signoff's structure check
-# found a loop through port_buffer_2 and two drivers on scan_out[0], and its
-# equivalence check nine registers fed through that net. Renaming the net
-# changes no connection and no wire.
-set renamed 0
-foreach bterm [$block getBTerms] {
-    set net [$block findNet [$bterm getName]]
-    if {$net eq "NULL" || [$bterm getNet] eq $net} {
+# Parasitics as the setup stage left them: the extraction of the routed
+# layout, reduced, over a placement estimate. The nets that the repairs of
+# the setup stage split or joined (not the clock nets, whose pads keep the
+# extracted wire as in the setup stage) are left out of the extraction, so
+# that they keep the placement estimate that the repairs gave them there.
+# Read whole, the extraction gave such a net its old wire and all its old
+# pins: setup read -55.7 ps where the setup stage had ended at -27.4 ps.
+source $::env(WCG_FLOW)/eco_nets.tcl
+set before_pins [lindex [::wcg_eco_routed $results/5_route.odb 0] 0]
+set split {}
+dict for {name items} [::wcg_eco_net_pins $block 0] {
+    if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $items} {
         continue
     }
-    $net rename "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]core"
-    puts "ECO: net [$bterm getName] does not carry its port, renamed [$net getName]"
-    incr renamed
-}
-puts "ECO: $renamed nets renamed"
-
-# 1. Parasitics of the routed layout
-remove_fillers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $results/5_4_eco_input.spef
-write_spef $spef
-# The padding reads the whole networks. For the repairs they are reduced
-# as they are read, which gives the same slack. Reduced models cannot follow
-# an edit, so the padding must not read them: in a trial, a padded net lost
-# its model and its registers came 140 ps early.
-proc ::wcg_eco_read_spef {spef args} {
-    foreach corner $::env(CORNERS) {
-        read_spef {*}$args -corner $corner $spef
+    set net [$block findNet $name]
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isClocked] || [string match clkpad_* [[$iterm getInst] getName]]} {
+            set clock 1
+            break
+        }
+    }
+    if {!$clock && [$net getSigType] ne "CLOCK"} {
+        lappend split $name
     }
 }
-::wcg_eco_read_spef $spef
-write_timing_summary $reports/5_4_eco_before.txt
-
-# 2. Clock padding on the extracted arrivals
-# Rounds as in the tree stage. A pad sits at its load pin, so its net has
-# almost no wire; the padded nets keep their extracted parasitics, less the
-# load pin that moved to the pad.
-source $::env(WCG_FLOW)/cts_balance.tcl
-set ::wcg_balance::window $::env(WCG_ECO_WINDOW)
-set ::wcg_balance::step $::env(WCG_BALANCE_STEP)
-set ::wcg_balance::cell BUFx4_ASAP7_75t_L
-# New pads are numbered after the tree stage's
-foreach inst [$block getInsts] {
-    if {[regexp {^clkpad_([0-9]+)$} [$inst getName] -> number] && $number > $::wcg_balance::added} {
-        set ::wcg_balance::added $number
-    }
-}
-set top 0.0
-dict for {inst time} [::wcg_balance::sink_arrivals clk] {
-    if {[[$inst getMaster] getType] ne "BLOCK" && $time > $top} {
-        set top $time
-    }
-}
-::wcg_balance::report clk "ECO, extracted"
-puts [format "ECO: clock padding window %.1f to %.1f ps at SS" \
-    [expr {$top - $::wcg_balance::window}] $top]
-set padded 0
-for {set round 1} {$round <= $::env(WCG_ECO_ROUNDS)} {incr round} {
-    set count [::wcg_balance::round clk $top]
-    incr padded $count
-    ::wcg_balance::report clk "ECO round $round, $count buffers"
-    if {!$count} {
-        break
-    }
-}
-puts "ECO: $padded clock pad buffers"
-
-# The repairs estimate the nets they change from placement. The estimate
-# is made for all nets, which clears the record of nets edited above, and
-# the extraction is then read again over it.
+set listing [open $results/5_4_eco_hold_nets.txt w]
+puts $listing [join $split \n]
+close $listing
+puts "ECO: [llength $split] nets changed by the setup stage read from the placement estimate"
+exec python3 $::env(WCG_FLOW)/spef_drop_nets.py $results/5_4_eco_input.spef \
+    $results/5_4_eco_hold_nets.txt $results/5_4_eco_hold.spef >@ stdout
 estimate_parasitics -placement
-::wcg_eco_read_spef $spef -reduce
-write_timing_summary $reports/5_4_eco_padded.txt
-
-# 3. Repair
-# scan_en is held by case analysis in both modes; its tree is repaired for
-# slew with the case lifted, and its own paths are left out of hold repair,
-# as in flow/cts_repair.tcl. Hold is repaired with scan_en free, so that the
-# shift paths into SI get their buffers.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-write_timing_summary $reports/5_4_eco_design.txt
-
-repair_timing -setup -setup_margin $::env(WCG_ECO_SETUP_MARGIN) \
-    -repair_tns $::env(WCG_ECO_TNS_PERCENT) -skip_last_gasp -verbose
-write_timing_summary $reports/5_4_eco_setup.txt
-orfs_write_db $results/5_4_eco_setup.odb
-
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin $::env(WCG_ECO_HOLD_MARGIN) \
-        -setup_margin $::env(WCG_ECO_SETUP_MARGIN) \
-        -max_buffer_percent $::env(WCG_ECO_HOLD_PERCENT) \
-        -max_iterations $::env(WCG_ECO_HOLD_ITERATIONS) -verbose} message]} {
-    puts "ECO: hold repair stopped: $message"
+foreach corner $::env(CORNERS) {
+    read_spef -reduce -corner $corner $results/5_4_eco_hold.spef
 }
-# 3b. Hold endpoints that the repair left
-# repair_timing -hold can stall on a few endpoints: on B3 (trial E1g) it
-# kept -7.1 ps at u_solver.g_lane[1].u_lane.u_scaler.low_product[0][0]/SI
-# and -26 ps of total while it added buffers for twenty minutes. Each
-# endpoint still below zero gets a BUFx2 (RVT) in front of its pin, where
-# its setup slack keeps WCG_ECO_LEFTOVER_SETUP ps; at most
-# WCG_ECO_LEFTOVER_LIMIT endpoints a round.
-proc ::wcg_eco_hold_leftovers {limit setup_floor cell} {
+write_timing_summary $reports/5_4_eco_hold_before.txt
+
+# 3b. Hold repair, in rounds of buffers at the failing endpoints
+# repair_timing -hold is not used here. On the extracted parasitics it
+# takes one endpoint at a time and times the design again for each, about
+# 25 a minute at this size. Its iteration cap is checked only at the end of
+# a pass over all failing endpoints (8,613 on B3, some five hours), and its
+# buffer count starts again from zero whenever it backs out a trial
+# buffer, so its buffer cap does not stop it either: E1i ran past both for
+# three hours, and E1k was stopped at iteration 3,470 of its first pass
+# (-1.7 ns total, the worst endpoint stuck at -34.7 ps for 2,900 of them).
+# Here each round times the design once, takes every endpoint whose hold
+# slack, worse of the two corners, is under the margin, and puts a chain of
+# BUFx2 (RVT) in front of its pin, one buffer for each
+# WCG_ECO_HOLD_BUFFER_HOLD ps missing (at most three), as many as its setup
+# slack, less the setup margin, pays at WCG_ECO_HOLD_BUFFER_SETUP ps each.
+# Most failing endpoints are scan inputs fed straight from the previous
+# flop of their chain, which only a buffer at the pin mends.
+proc ::wcg_eco_hold_round {margin setup_margin hold_step setup_step cell} {
     # Path ends are freed by the next search: names and slacks first
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count $limit \
-            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}] -sort_by_slack] {
         lappend ends [list [get_full_name [get_property $path endpoint]] \
             [get_property $path slack]]
     }
-    set inserted 0
+    set plan {}
     set skipped 0
     foreach end $ends {
         lassign $end name slack
         if {[catch {get_pins $name} pin] || $pin eq ""} {
-            puts "ECO: hold leftover $name ($slack ps) is no cell pin, left"
+            puts "ECO: hold endpoint $name ($slack ps) is no cell pin, left"
             incr skipped
             continue
         }
-        set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-        if {[llength $setup_paths]} {
-            set setup [get_property [lindex $setup_paths 0] slack]
-            if {$setup < $setup_floor} {
-                puts [format "ECO: hold leftover %s %.1f ps left, setup slack %.1f ps" \
-                    $name $slack $setup]
-                incr skipped
-                continue
-            }
+        set count [expr {min(3, int(ceil(($margin - $slack) / $hold_step)))}]
+        # One path a group comes back (clk, and path delay for a crossing):
+        # the worst of them counts
+        foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+            set setup [get_property $path slack]
+            set count [expr {min($count, int(floor(($setup - $setup_margin) / $setup_step)))}]
         }
-        # Without names the buffer insertion crashes (makeNewInstName)
-        incr ::wcg_eco_leftover_count
-        insert_buffer -buffer_cell $cell -load_pins $pin \
-            -buffer_name holdleft_$::wcg_eco_leftover_count \
-            -net_name holdleft_net_$::wcg_eco_leftover_count
-        incr inserted
+        if {$count < 1} {
+            incr skipped
+            continue
+        }
+        lappend plan [list $name $count]
     }
-    puts "ECO: hold leftovers: [llength $ends] endpoints, $inserted buffers, $skipped left"
+    set inserted 0
+    foreach item $plan {
+        lassign $item name count
+        for {set k 0} {$k < $count} {incr k} {
+            # Without names the buffer insertion crashes (makeNewInstName)
+            incr ::wcg_eco_hold_count
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+                -buffer_name holdbuf_$::wcg_eco_hold_count \
+                -net_name holdbuf_net_$::wcg_eco_hold_count
+            incr inserted
+        }
+    }
+    puts "ECO: hold round: [llength $ends] endpoints under [format %.0f $margin] ps,\
+        $inserted buffers at [llength $plan], $skipped left (setup or no pin)"
     return $inserted
 }
-set ::wcg_eco_leftover_count 0
-for {set round 1} {$round <= 3} {incr round} {
-    if {![::wcg_eco_hold_leftovers $::env(WCG_ECO_LEFTOVER_LIMIT) \
-            $::env(WCG_ECO_LEFTOVER_SETUP) BUFx2_ASAP7_75t_R]} {
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set ::wcg_eco_hold_count 0
+for {set round 1} {$round <= $::env(WCG_ECO_HOLD_ROUNDS)} {incr round} {
+    set count [::wcg_eco_hold_round $::env(WCG_ECO_HOLD_MARGIN) $::env(WCG_ECO_SETUP_MARGIN) \
+        $::env(WCG_ECO_HOLD_BUFFER_HOLD) $::env(WCG_ECO_HOLD_BUFFER_SETUP) BUFx2_ASAP7_75t_R]
+    write_timing_summary $reports/5_4_eco_hold_$round.txt
+    if {!$count} {
         break
     }
 }
+puts "ECO: $::wcg_eco_hold_count hold buffers"
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 write_timing_summary $reports/5_4_eco_hold.txt

@@ -200,9 +200,83 @@ Changes from E1i:
   not enough on the diagnostic copy).
 
 E1j, with these changes (commit 1039efd, and 9836aba for the guides),
-was started with ``make final`` on twelve threads and was still in setup
-repair when this record was written. Its result is not part of this
-record.
+was started with ``make final`` on twelve threads. It wrote
+5_4_eco_setup.odb after setup repair (the same figures as E1g) and was in
+hold repair, at iteration 1,960 (-18.0 ps, -15.8 ns), when the session
+ended and the run died with it.
+
+E1k
+---
+
+Changes from E1j:
+
+- The ECO has three stages. ``eco-setup`` (flow/eco_setup.tcl, settings
+  in flow/eco_setup.mk) extracts, pads and repairs design and setup, and
+  writes 5_4_eco_setup.odb and the extraction 5_4_eco_input.spef.
+  ``eco-repair`` (flow/eco_repair.tcl) repairs hold on it and writes
+  5_4_eco_repaired.odb; ``eco`` (flow/eco.tcl) legalizes and routes.
+  The steps and their order are unchanged. E1k's eco-setup stage was not
+  run: its output is E1j's 5_4_eco_setup.odb, written by the same steps
+  (eco_repair.tcl of commit 1039efd up to the setup repair), and the
+  stage's content key was written for it by hand. A build from an empty
+  folder runs the stage.
+- The hold stage reads the extraction over a placement estimate, as the
+  setup stage did, but without the nets that the setup stage split or
+  joined (flow/spef_drop_nets.py): 107 such nets, 38 of them in the
+  extraction, the others new. Read whole, the extraction gave those nets
+  their old wire and pins (setup -55.7 ps). With them left out setup
+  still reads -55.7 ps worst (-2.82 ns total, against -3.34 ns), on one
+  path from u_solver.issue[55] into lane 1's multiplier, where the setup
+  stage had ended at -27.4 ps in its own session. The difference was not
+  traced further.
+- Hold repair stops after 3,400 iterations and the endpoints left get a
+  BUFx2 each, in up to three rounds of 600.
+- The routing step routes the whole block again (below).
+
+Routing the whole block again
+-----------------------------
+
+The incremental route kept the wires of unchanged nets and gave the
+changed nets guides from an incremental global route that saw only their
+own demand; on E1i's diagnostic copy it ended the first iteration with
+3.2 million violations, for a cause not found. flow/eco.tcl now removes
+every signal net's wires and guides and routes the block as the route
+stage does: the platform's layer adjustments, signals on M2 to M7 and
+clock nets on M4 to M7, pin access, global route, detailed route with the
+route stage's 15 iterations, antenna repair. The padding and the repairs
+were judged on the old routing's extraction; the new routing of the same
+placement is extracted again in the final stage.
+
+A trial of the new step on 5_route.odb with 1,000 BUFx2 inserted at
+register inputs across the chip, on six threads: 1,863 nets changed;
+global route 2.5 minutes with no overflow (usage 21.65%, B3 21.63%);
+first detailed iteration 21,064 violations after 23 minutes (B3's full
+route: 21,086).
+
+
+Why hold needs thousands of buffers
+-----------------------------------
+
+A hold report on 5_4_eco_setup.odb with the extraction (func mode, scan_en
+free as in the repairs), read for this record: at SS, 2,382 of the 2,600
+failing hold endpoints are scan inputs (90 D pins, 128 others, mostly the
+tag memory's wd_in pins). The worst scan path of that report runs from
+u_req_queue.g_entry[0].data_q[45] to
+u_solver.g_lane[0].u_lane.u_store.g_entry[4].g_slot[0].value[5]/SI: the
+launch clock comes through the queue's entry gate (743.0 ps, early), the
+capture clock through the lane's, accumulator's and store slot's gates
+(875.7 ps, late). The two paths share only clkbuf_0_clk, so the
+reconvergence credit is 9.4 ps, and the 5% derates on some 800 ps of
+separate clock path cost about 80 ps on a path with one buffer of data.
+A count on 4_cts.odb (scratch script, odb only): of 14,107 scan links,
+12,004 join two flops on different leaf clock nets and 2,095 flops on the
+same net. The chains are stitched by location after placement
+(flow/scan_stitch.tcl), and placement mixes the gated groups, so most
+links cross between separate branches of the tree. Stitching each chain
+in the order of its flops' leaf clock nets, by location within a net,
+would leave a few hundred such crossings. That is a change to the
+placement stage, and so a new run from placement; it is the next step
+for hold, not yet made.
 
 What is not known yet
 ---------------------
