@@ -381,8 +381,12 @@ Power is measured at TT, 0.7 V, 25 C, standard cells only, with the
 activity of the testbench's workload, idle and partial-load runs.
 
 Scan replaces every flop but the reset synchronizers' asynchronous flops
-with SDFHx1 and stitches eight chains by location, seven on clk and one on
-pclk. No chain mixes clocks, so no lockup latch is needed. SDFHx1 has only
+with SDFHx1 and stitches eight chains, seven on clk and one on pclk,
+after global placement. The flops are taken one clock net at a time (a
+clock gate's output, or the clock), nets in the order of their centres
+along a snake of 10 um bands, flops within a net along the same snake,
+so that consecutive flops share their branch of the tree. No chain mixes
+clocks, so no lockup latch is needed. SDFHx1 has only
 an inverted output, so a chain inverts the data at every stage.
 
 Budgets

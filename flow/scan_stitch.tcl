@@ -1,4 +1,4 @@
-# Scan chains by location
+# Scan chains by clock net, then by location
 
 set block [ord::get_db_block]
 set scan_master SDFHx1_ASAP7_75t_L
@@ -38,6 +38,42 @@ proc snake_order {flops} {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend order [lindex $item 2]
     }
+    return $order
+}
+
+# Clock-aware order
+# A scan link between flops on separate branches of the clock tree gets
+# reconvergence credit only for the branches' common part, and the 5%
+# derates on the rest cost up to 80 ps of hold at SS. Stitched by location
+# alone, 12,004 of B3's 14,107 links joined flops on different leaf clock
+# nets, and nearly every scan input needed hold buffers (run records, ECO).
+# The flops are therefore taken one clock net at a time, as it stands
+# before the tree (a clock gate's output, or the clock itself), nets in the
+# snake order of their centres, and the flops of each net in snake order.
+proc clock_aware_order {flops} {
+    set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {name members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set row [expr {$sum_y / [llength $members] / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order {*}[snake_order [dict get $groups [lindex $item 2]]]
+    }
+    puts "Scan: [llength $flops] flops on [dict size $groups] clock nets"
     return $order
 }
 
@@ -118,12 +154,12 @@ proc port_net {name} {
 
 # Chains
 set chains {}
-set clk_order [snake_order [dict get $chain_flops clk]]
+set clk_order [clock_aware_order [dict get $chain_flops clk]]
 set per_chain [expr {([llength $clk_order] + 6) / 7}]
 for {set i 0} {$i < 7} {incr i} {
     lappend chains [lrange $clk_order [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
 }
-lappend chains [snake_order [dict get $chain_flops pclk]]
+lappend chains [clock_aware_order [dict get $chain_flops pclk]]
 
 # Stitching
 # SDFHx1 has only QN, so every link inverts, which shift patterns allow for.

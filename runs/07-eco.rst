@@ -215,11 +215,11 @@ Changes from E1j:
   writes 5_4_eco_setup.odb and the extraction 5_4_eco_input.spef.
   ``eco-repair`` (flow/eco_repair.tcl) repairs hold on it and writes
   5_4_eco_repaired.odb; ``eco`` (flow/eco.tcl) legalizes and routes.
-  The steps and their order are unchanged. E1k's eco-setup stage was not
-  run: its output is E1j's 5_4_eco_setup.odb, written by the same steps
-  (eco_repair.tcl of commit 1039efd up to the setup repair), and the
-  stage's content key was written for it by hand. A build from an empty
-  folder runs the stage.
+  The steps and their order are unchanged. The eco-setup stage of E1k
+  and E1l was not run: its output is E1j's 5_4_eco_setup.odb, written by
+  the same steps (eco_repair.tcl of commit 1039efd up to the setup
+  repair), and the stage's content key was written for it by hand. A
+  build from an empty folder runs the stage.
 - The hold stage reads the extraction over a placement estimate, as the
   setup stage did, but without the nets that the setup stage split or
   joined (flow/spef_drop_nets.py): 107 such nets, 38 of them in the
@@ -229,9 +229,91 @@ Changes from E1j:
   path from u_solver.issue[55] into lane 1's multiplier, where the setup
   stage had ended at -27.4 ps in its own session. The difference was not
   traced further.
-- Hold repair stops after 3,400 iterations and the endpoints left get a
-  BUFx2 each, in up to three rounds of 600.
-- The routing step routes the whole block again (below).
+- Hold repair (repair_timing -hold) was to stop after 3,400 iterations,
+  with a BUFx2 at each endpoint left.
+
+E1k's hold repair ran from 05:13 to 06:43 on eight threads and passed
+3,400 without stopping. It was stopped at iteration 3,470 (area +2.1%,
+-1.7 ns total), with its worst endpoint,
+u_mem_ports.u_pmem0.rdata[103]/SI, at -34.7 ps since iteration 560. The
+resizer's source (RepairHold, read for this record) shows why neither cap
+stops it: the iteration count grows by one for each endpoint, but the cap
+is checked only once a pass over all failing endpoints has ended (8,613
+here, some five hours at about 25 a minute on the extracted parasitics),
+and the count of inserted buffers that the buffer cap reads is set back to
+zero whenever a trial buffer is backed out for costing setup.
+
+::
+
+         3470 |       1 |     344 |            0 |    +2.1% | -34.698 | -1684.209 | u_mem_ports.u_pmem0.rdata[103]$_DFF_P_/SI
+
+E1l
+---
+
+E1l replaced repair_timing -hold with rounds of the project's own
+(flow/eco_repair.tcl, step 3b). Each round times the design once, takes
+every endpoint whose hold slack, the worse of the two corners, is under
+the 10 ps margin, and puts a chain of BUFx2 (RVT) in front of its pin:
+one buffer for each 12 ps missing, at most three, and no more than its
+worst setup slack, less the 10 ps setup margin, pays for at 30 ps each.
+Scan inputs fed straight from the previous flop of their chain, most of
+the failing endpoints, are mended only by a buffer at the pin.
+
+Its first attempt took each endpoint's setup slack from the first path
+group that find_timing_paths returned. For registers that the APB
+crossing also reaches, that was the crossing's max-delay group (402 ps
+of slack), so u_apb.u_regs.response_rdata[4]/D got three buffers and
+setup fell to -87.7 ps. The stage now takes the worst over the groups;
+the second attempt, from the same 5_4_eco_setup.odb, gave (the stage's
+own summaries, func mode, SPEF with the new nets estimated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - Round
+     - Endpoints under 10 ps
+     - Buffers
+     - SS setup WNS / TNS
+     - SS hold WNS
+     - FF hold WNS / TNS
+   * - before
+     - 8,696
+     - \-
+     - -55.7 ps / -2.82 ns
+     - -85.6 ps
+     - -84.6 ps / -69.6 ns
+   * - 1
+     - 8,696
+     - 14,908 at 8,673
+     - -55.7 ps / -2.76 ns
+     - -11.1 ps
+     - -52.0 ps / -4.43 ns
+   * - 2
+     - 1,038
+     - 1,402 at 1,014
+     - -55.7 ps / -2.76 ns
+     - 10.5 ps
+     - -19.9 ps / -0.41 ns
+   * - 3
+     - 131
+     - 150 at 107
+     - -55.7 ps / -2.76 ns
+     - 10.5 ps
+     - -12.9 ps / -81 ps
+   * - 4
+     - 24
+     - 0 (setup)
+     - -55.7 ps / -2.76 ns
+     - 10.5 ps
+     - -12.9 ps / -81 ps
+
+16,466 buffers (about 1,200 um2 of BUFx2) in ten minutes. 24 endpoints
+are left under the margin because their setup slack cannot pay for a
+buffer. repair_timing's area column read +2.1% at its iteration 3,470;
+it does not report its own buffer count, so the two are not compared by
+count. Each failing endpoint gets its own chain here, and the count
+follows from the scan links (next section).
 
 Routing the whole block again
 -----------------------------
@@ -270,13 +352,24 @@ reconvergence credit is 9.4 ps, and the 5% derates on some 800 ps of
 separate clock path cost about 80 ps on a path with one buffer of data.
 A count on 4_cts.odb (scratch script, odb only): of 14,107 scan links,
 12,004 join two flops on different leaf clock nets and 2,095 flops on the
-same net. The chains are stitched by location after placement
+same net. The chains were stitched by location after placement
 (flow/scan_stitch.tcl), and placement mixes the gated groups, so most
-links cross between separate branches of the tree. Stitching each chain
-in the order of its flops' leaf clock nets, by location within a net,
-would leave a few hundred such crossings. That is a change to the
-placement stage, and so a new run from placement; it is the next step
-for hold, not yet made.
+links cross between separate branches of the tree.
+
+flow/scan_stitch.tcl now takes the flops one clock net at a time (as the
+net stands before the tree: a clock gate's output or the clock), nets in
+the snake order of their centres, each net's flops in snake order.
+Re-stitched in a scratch session on B3's 3_3_place_gp.odb, the links
+between flops on different clock nets fell from 10,587 to 286 (287 clock
+nets on clk, one on pclk), and the flop-to-flop distance of the links
+rose from 41.1 to 72.9 mm, against 866 mm of routed wire. Synthesis,
+floorplan and placement with it, run in a separate work folder on two
+threads: 278 such links (flop-to-flop 69.9 mm) in its 3_place.odb, placed setup at SS -7.7 ps worst and
+-41.6 ps total (P6, before it: -2.3 and -19.9 ps), the floorplan and
+scan check clean and its bad-input copy caught, and ``signoff run
+--early`` on the placed database passing its five groups. It is a change
+to the placement stage, so it takes effect at the next run from
+placement; E1l does not have it.
 
 What is not known yet
 ---------------------
