@@ -65,6 +65,38 @@ Idle leakage reads higher than at full load (0.31 against 0.21 mW),
 because the timer's leakage depends on the pin states in the trace. We
 have not looked into it further.
 
+On E1l's final netlist, with its clock tree and the flow's extracted
+parasitics (``scripts/power.py --clock-tree``, run records, sign-off on
+E1l), every pin was annotated and both targets are met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Load
+     - Standard cells (mW)
+     - Clock
+     - Leakage
+     - Against full load
+   * - Full
+     - 22.35
+     - 7.25
+     - 0.26
+     -
+   * - Partial
+     - 6.30
+     - 2.46
+     - 0.27
+     - 28.2%
+   * - Idle
+     - 1.53
+     - 0.87
+     - 0.38
+     - 6.9%
+
+With the clock tree in, idle is 6.9% of full load against 4.3% with
+ideal clocks, and the clock takes 0.87 of the 1.53 mW at idle.
+
 Clock gating covers 98.2% of the flops in the same netlist (98.9% on
 clk). The APB bridge on pclk, 89 flops, is not gated.
 ``scripts/gated_flops.tcl`` traces each flop's clock pin back to its port
@@ -83,3 +115,6 @@ during shift. On B3's final netlist scan_out[0] had two drivers and a
 loop through its port buffer (run records, sign-off on B3), and the flush
 still passed all eight chains (2,003 flops in chains 0 to 6, 86 in chain
 7); sign-off's structure, equivalence and gate-level checks found it.
+On E1l's final netlist, where the ECO renamed that net, the flush passed
+again (2,003 flops in chains 0 to 6, 86 in chain 7, no bit wrong) and
+those checks passed too.

@@ -460,11 +460,12 @@ records):
 The RTL is frozen at commit 4b3ffc7, with this outline. The synthesized
 standard-cell area is 12,565 um2, and 13,762 um2 once placed with scan
 flops (P6). The cells, taps and memories fill 45.5% of the L at placement
-and 48.4% after the clock tree and hold repair and in B3's final layout
-(scripts/check_layout.tcl). That is under 52% before the ECO's hold
-buffers (about 2.5% more cell area in trial E1g, run records, ECO), so the
-allowance above may be too generous; it is to be set again from the
-ECO'd layout at the next run from the floorplan. After the freeze an RTL
+and 48.4% after the clock tree and hold repair and in B3's final layout,
+and 51.5% in E1l's final layout after the ECO's 16,466 hold buffers
+(scripts/check_layout.tcl; run records, ECO). Most of those buffers mend
+scan links between separate branches of the tree, which the stitching by
+clock net removes at the next run, so the allowance above is to be set
+again from that run's final layout. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
 With W = 1.5 H the notch takes a sixth of the box, so the L covers about

@@ -371,27 +371,45 @@ scan check clean and its bad-input copy caught, and ``signoff run
 to the placement stage, so it takes effect at the next run from
 placement; E1l does not have it.
 
+E1l routed and signed off
+-------------------------
+
+``make final NUM_CORES=14`` then ran the eco stage on E1l's repaired
+database and the final stage. The eco stage legalized 16,561 new and
+1,245 resized instances (largest move 12.7 um, HPWL +3%), removed the
+wires and guides of all 106,280 signal nets (27,780 of them changed),
+and routed the block: global route with no overflow (usage 22.33%),
+detailed route 30,240 violations after the first iteration, 4,483 after
+the second and 0 at the end, no antenna violation. The stage took about
+an hour on fourteen threads, the final stage about twelve minutes. Its sign-off
+run is run record 08. In short: setup -39.3 ps at SS, hold -6.2 ps at SS
+and -19.7 ps at FF, skew 81.2 ps at SS, against -123.6, -92.5, -79.5 and
+113.9 ps on B3; the scan_out[0] net no longer breaks the final netlist.
+
 What is not known yet
 ---------------------
 
-No ECO'd layout has been routed, so nothing above has been signed off,
-and the ECO's routing step is known to fail on the one repaired state it
-has been tried on.
-The repair figures are estimates, with the nets that the repairs changed
-estimated from placement, and the routed result may differ by tens of
-picoseconds, as B3's did. Whether the iteration cap stops the hold
-repair as intended is not yet seen. Skew, slew, the sign-off run and the
-project's checks on the ECO's layout are still to run.
+The padding and the repairs were judged on B3's extraction, and the
+routing of the whole block moved the arrivals again (skew 54.8 ps
+estimated, 81.2 ps extracted). No ECO round on E1l's own extraction has
+run, so whether one more round closes setup and hold, and at what cost,
+is not known. The stitching by clock net has run only to placement.
 
 Weaknesses seen
 ---------------
 
 - Setup repair with extracted parasitics takes about 6 s an iteration at
   this size, more than twice the time after the tree.
-- Hold repair stalls on endpoints that it cannot mend, and its buffer
-  cap did not stop it in E1i; the iteration cap is now the stop.
-- Each routing attempt of the ECO costs pin access for the whole chip
-  (8.7 minutes on ten threads) even for a few nets.
+- repair_timing -hold checks its caps too late to stop (E1i, E1k); the
+  stage's own rounds replace it, and they buffer each failing endpoint
+  on its own, which costs more buffers than sharing one at a driver.
+- The eco-setup stage's output of E1k and E1l comes from E1j under a
+  content key written by hand (above); a build from an empty folder runs
+  the stage itself.
+- The hold stage reads setup 28 ps worse than the setup stage ended
+  (-55.7 against -27.4 ps) on one path, not traced.
+- Routing the whole block again costs about an hour, and its result is
+  judged only after extraction.
 - The padding reads arrivals with the whole extracted networks; the
   padded nets keep their extraction less the moved load pin, so the
   padded arrivals are estimates until the next extraction.

@@ -170,3 +170,23 @@ without macros. A dash means the stage was not reached.
      - 3.2 million (diagnostic, first iteration)
      - \-
      - 07-eco
+   * - E1k
+     - c587209 with the stage split of 3d253fd, uncommitted; eco-setup from E1j
+     - ECO hold repair (repair_timing), stopped at iteration 3,470
+     - -55.7 (estimate)
+     - -2.82
+     - -34.7 (repair's figure)
+     - \-
+     - \-
+     - \-
+     - 07-eco
+   * - E1l
+     - 3d253fd (B3 routed), eco-setup from E1j
+     - ECO (hold in rounds of buffers, block routed again), final, whole sign-off run
+     - -39.3
+     - -7.32
+     - -19.7 at FF
+     - 0
+     - 0 in 101 of 504 windows
+     - 16,138
+     - 07-eco, 08-e1l-signoff
