@@ -41,12 +41,10 @@ read_sdc $::env(WCG_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # 0. Nets named after a port they do not carry
-# flow/port_buffers.tcl moves an output port onto the buffer's new net and
-# leaves the old net its name. Where that name is the port's own (scan_out[0]
-# on B3), the written netlist joins the two nets: signoff's structure check
-# found a loop through port_buffer_2 and two drivers on scan_out[0], and its
-# equivalence check nine registers fed through that net. Renaming the net
-# changes no connection and no wire.
+# Databases routed before flow/port_buffers.tcl kept output ports on their
+# own nets (B3, E1l) carry a net named after a port that it does not carry,
+# and the written netlist joins the two (scan_out[0] on B3). Renaming the
+# net changes no connection and no wire.
 set renamed 0
 foreach bterm [$block getBTerms] {
     set net [$block findNet [$bterm getName]]

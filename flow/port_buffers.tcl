@@ -36,10 +36,13 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $new_net
     } else {
-        $bterm disconnect
-        $bterm connect $new_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $new_net
+        # The port keeps its net, so that no other net carries its name
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $new_net
+        [$buffer findITerm Y] connect $net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
