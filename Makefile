@@ -25,7 +25,7 @@ STAGE = STAGE_DIR=$(WORK) STAGE_SETTINGS='$(DONT_USE)' scripts/stage
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route eco-setup eco-repair eco final final-steps views signoff check check-backend model-test ci clean
+.PHONY: all synth floorplan place cts route eco-setup eco-repair eco final final-steps views signoff check check-backend mutant-traces model-test ci clean
 
 all: place
 
@@ -130,6 +130,7 @@ signoff: views
 	signoff run signoff/wcg.toml -D work=$(WORK) || status=1; \
 	$(MAKE) --no-print-directory check check-backend || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
+	$(MAKE) --no-print-directory mutant-traces || status=1; \
 	bash tests/scan/run.sh $(RESULTS)/6_final.odb build/scan/final || status=1; \
 	GATED_DB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 1 scripts/gated_flops.tcl || status=1; \
 	python3 scripts/power.py --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --clock-tree --build build/power/final || status=1; \
@@ -143,6 +144,14 @@ check:
 	    openroad -no_splash -exit -threads 1 scripts/flip_macro.tcl
 	CHECK_DB=$(WORK)/flipped.odb openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl \
 	    > $(WORK)/flipped.log 2>&1; test $$? -ne 0 && grep "u_pmem1.* is MY, not R0" $(WORK)/flipped.log
+
+# Surviving mutants against the unmutated design, port by port in every cycle
+# of the bench's runs. The check must also fail on a mutant that the bench
+# catches.
+mutant-traces:
+	bash tests/mutants/run.sh tests/mutants/survivors.txt
+	bash tests/mutants/run.sh tests/mutants/caught.txt > build/mutrace/caught.out 2>&1; \
+	    test $$? -ne 0 && grep -q "MUTANT TRACES FAIL" build/mutrace/caught.out
 
 # Reference model
 model-test:

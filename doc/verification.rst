@@ -125,7 +125,7 @@ against a bar of 14. We looked at each survivor:
      - That pipeline only enables the multiplier's clock gates, so the mutant changes power and not results.
    * - 20
      - ``queued`` stuck at 1 in the root gate's enable
-     - The engine's clock then runs whenever CTRL.enable is set. Only power changes.
+     - The engine's clock then runs whenever CTRL.enable is set. The queue raises head_valid one cycle after queued, so the engine takes a request in the same cycle either way, and only power changes.
    * - 21
      - Low bit of a Cholesky block's lane count stuck at 1
      - The value differs only when the last block has two columns (16 pilots or fewer, N = 2, 5, 8, 11, 14), and only for that block's first column, where job_active is never set. The entry is then sent from the job_start branch, and job_high is read only while job_active is set, so the mutant is equivalent at three lanes.
@@ -159,5 +159,21 @@ stimuli, one with every pilot count from 1 to 16 against 1, 5, 13 and
 10,942 lines of the sizes run's trace. Each of the eight survivors
 changed none in any of the twelve runs. For mutant 20 this rests on the
 traces and on reading the RTL, not on a proof. No test at the ports can
-therefore raise the count to the bar. The miss stands in the pending
-list, and we did not change the draw.
+therefore raise the count to the bar, and we did not change the draw.
+
+The command replaces a mutant once its proof shows that no output
+changes, but at this size the proof replaced one control mutant (103)
+and none of the five survivors. The miss therefore stands in the pending
+list as a fault of the command, and ``make mutant-traces``
+(tests/mutants/run.sh) stands in for it. The script applies each
+survivor to a copy of the RTL as a textual edit, listed in
+tests/mutants/survivors.txt, builds the testbench with a monitor bound
+into wcg that records every output at every clk and pclk edge and every
+completed transfer, and requires both records of all ten runs to equal
+those of the unmutated design. Mutant 10 is applied to all three lanes,
+because no parameter names a lane. On commit 7e5cb42 all five matched in
+every cycle of every run (275 s). This is simulation, not a proof:
+mutant 22 never fires in the ten runs, and mutant 29 fires only inside
+reset, from the random start value of queue_count. Mutant 0, listed as a
+survivor in tests/mutants/caught.txt, fails the script in all ten runs,
+and ``make mutant-traces`` checks that it does.
