@@ -3,7 +3,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 
-# Clock padding window at SS, as the tree's balancing had it
+# Clock pin slew at SS that splits a net, and the padding window at SS,
+# as the tree stage had them
+export WCG_ECO_SPLIT_SLEW   = 60
 export WCG_ECO_WINDOW       = 45
 # Margins in ps: the nets that the ECO changes are estimated from placement,
 # which read setup 60 to 100 ps better than the extracted layout on B3

@@ -16,12 +16,14 @@
 #   0. nets that bear a port's name without carrying it are renamed
 #   1. the extracted parasitics of the routed layout at both corners;
 #      nets that an edit touches are estimated from placement from then on
+#   1b. clock nets with a pin over the slew limit are split
 #   2. rounds of clock padding (flow/cts_balance.tcl) on the extracted
 #      arrivals: early subtrees get BUFx4 chains at their load pin
 #   3. design repair, setup repair
 #   3b. hold repair in flow/eco_repair.tcl, 4. to 6. in flow/eco.tcl
 #
 # Settings (environment):
+#   WCG_ECO_SPLIT_SLEW     clock pin slew at SS that splits a net
 #   WCG_ECO_WINDOW         clock padding window in ps at SS
 #   WCG_ECO_ROUNDS         rounds of clock padding
 #   WCG_ECO_SETUP_MARGIN   setup margin in ps
@@ -75,20 +77,45 @@ proc ::wcg_eco_read_spef {spef args} {
 ::wcg_eco_read_spef $spef
 write_timing_summary $reports/5_4_eco_before.txt
 
+# 1b. Clock pin slew on the extracted wires
+# The tree stage split its slow clock nets on estimated wires, and on E1l's
+# routed layout five clock pins still reached 61 to 101 ps at TT. Each clock
+# net with a pin over the limit at SS is split once more here. Old cells keep
+# their places in the ECO, so a driver that the split moves beside its one far
+# load goes back, and that net is left as it is.
+source $::env(WCG_FLOW)/cts_balance.tcl
+# New pads and splits are numbered after the tree stage's
+foreach inst [$block getInsts] {
+    if {[regexp {^clk(pad|split)_([0-9]+)$} [$inst getName] -> kind number] && $number > $::wcg_balance::added} {
+        set ::wcg_balance::added $number
+    }
+}
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getId] [$inst getLocation]
+}
+set split [::wcg_balance::split_round $::env(WCG_ECO_SPLIT_SLEW)]
+foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {[dict exists $places $id] && [dict get $places $id] ne [$inst getLocation]} {
+        $inst setLocation {*}[dict get $places $id]
+        puts "ECO: [$inst getName] keeps its place, its net is left"
+        incr split -1
+    }
+}
+puts "ECO: $split clock nets split at $::env(WCG_ECO_SPLIT_SLEW) ps at SS"
+if {$split} {
+    estimate_parasitics -placement
+    ::wcg_eco_read_spef $spef
+}
+
 # 2. Clock padding on the extracted arrivals
 # Rounds as in the tree stage. A pad sits at its load pin, so its net has
 # almost no wire; the padded nets keep their extracted parasitics, less the
 # load pin that moved to the pad.
-source $::env(WCG_FLOW)/cts_balance.tcl
 set ::wcg_balance::window $::env(WCG_ECO_WINDOW)
 set ::wcg_balance::step $::env(WCG_BALANCE_STEP)
 set ::wcg_balance::cell BUFx4_ASAP7_75t_L
-# New pads are numbered after the tree stage's
-foreach inst [$block getInsts] {
-    if {[regexp {^clkpad_([0-9]+)$} [$inst getName] -> number] && $number > $::wcg_balance::added} {
-        set ::wcg_balance::added $number
-    }
-}
 set top 0.0
 dict for {inst time} [::wcg_balance::sink_arrivals clk] {
     if {[[$inst getMaster] getType] ne "BLOCK" && $time > $top} {
