@@ -25,7 +25,7 @@ STAGE = STAGE_DIR=$(WORK) STAGE_SETTINGS='$(DONT_USE)' scripts/stage
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route eco-setup eco-repair eco final final-steps views signoff check check-backend mutant-traces model-test ci clean
+.PHONY: all synth floorplan place cts route eco-setup eco-repair eco final final-steps views signoff check check-backend mutant-traces netlist-traces model-test ci clean
 
 all: place
 
@@ -131,6 +131,7 @@ signoff: views
 	$(MAKE) --no-print-directory check check-backend || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	$(MAKE) --no-print-directory mutant-traces || status=1; \
+	$(MAKE) --no-print-directory netlist-traces || status=1; \
 	bash tests/scan/run.sh $(RESULTS)/6_final.odb build/scan/final || status=1; \
 	GATED_DB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 1 scripts/gated_flops.tcl || status=1; \
 	python3 scripts/power.py --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --clock-tree --build build/power/final || status=1; \
@@ -152,6 +153,16 @@ mutant-traces:
 	bash tests/mutants/run.sh tests/mutants/survivors.txt
 	bash tests/mutants/run.sh tests/mutants/caught.txt > build/mutrace/caught.out 2>&1; \
 	    test $$? -ne 0 && grep -q "MUTANT TRACES FAIL" build/mutrace/caught.out
+
+# The final netlist against the RTL, port by port in every cycle of the
+# bench's runs. The check must also fail on a copy of the synthesized netlist
+# with one gate of a lane multiplier turned from AND into OR.
+netlist-traces:
+	bash tests/netlist/run.sh $(RESULTS)/6_final.odb build/netrace/final
+	mkdir -p build/netrace
+	python3 tests/netlist/break_netlist.py $(RESULTS)/1_2_yosys.v build/netrace/broken.v _118326_
+	bash tests/netlist/run.sh build/netrace/broken.v build/netrace/broken > build/netrace/broken.out 2>&1; \
+	    test $$? -ne 0 && grep -q "NETLIST TRACES FAIL" build/netrace/broken.out
 
 # Reference model
 model-test:

@@ -177,3 +177,36 @@ mutant 22 never fires in the ten runs, and mutant 29 fires only inside
 reset, from the random start value of queue_count. Mutant 0, listed as a
 survivor in tests/mutants/caught.txt, fails the script in all ten runs,
 and ``make mutant-traces`` checks that it does.
+
+RTL against netlists
+--------------------
+
+Sign-off's rtl check compares the final netlist with the RTL register by
+register. On E1l it reported 7,928 of 13,525 registers whose next states
+differ over its random cycles. Its list of unproved points also names
+registers that carry the same name on both sides as present on one side
+only, on both sides. The 64 bits of
+u_solver.g_lane[0].u_lane.port_b_select, for example, appear both as
+"only in the final netlist" and as "only in the RTL". We take this as a
+fault of the command, and the item stands in the pending list as such.
+Sign-off's equiv check proves the final netlist equal to the synthesized
+one, and the testbench passes on both.
+
+``make netlist-traces`` (tests/netlist/run.sh) stands in for the rtl
+check. It builds the testbench once on the RTL and once on a gate-level
+netlist, with zero-delay cell models from Liberty, binds the port monitor
+of the mutant check into wcg in both, and runs the ten runs. Every
+transfer on the request, tap and APB interfaces must match, and every
+output must match in every clk and pclk cycle from the edge at which both
+resets have acted. The data ports of registers without a reset (tap_data
+and tap_id, prdata and pslverr) are compared only while tap_valid or
+pready marks them valid, because before their first write the RTL starts
+them at one value and the netlist's inverting flops at the other.
+scan_out is left out, since the RTL ties it low.
+
+On the synthesized netlist and on E1l's final netlist all ten runs
+matched (the RTL frozen at 4b3ffc7, about 5 and 9 minutes). A copy of the
+synthesized netlist with one AND gate of lane 0's multiplier turned into
+an OR failed all ten runs, and ``make netlist-traces`` checks that it
+does. The comparison covers only the states that the ten runs reach, so
+it is much weaker than a register-by-register proof.
