@@ -49,67 +49,66 @@ if {[file exists $results/$stem.spef]} {
 write_timing_model -library_name wcg_$corner -cell_name wcg $views/wcg_$corner.lib
 puts "Views: wcg_$corner.lib"
 
-if {$corner ne "TT"} {
-    return
-}
-
-# Abstract
-# Each occupied layer is covered by the L, not the bounding box, so the
-# notch stays free for the top level's cells and wires.
-write_abstract_lef -bloat_occupied_layers $views/wcg_box.lef
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {double([$die dx]) / $dbu}]
-set height [expr {double([$die dy]) / $dbu}]
-set notch_x [expr {2 * $width / 3}]
-set notch_y [expr {$height / 2}]
-set box_rect [format "RECT  0 0 %g %g ;" $width $height]
-set source [open $views/wcg_box.lef]
-set lef [open $views/wcg.lef w]
-set covered 0
-foreach line [split [string trimright [read $source] \n] \n] {
-    if {[string trim $line] eq $box_rect} {
-        set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
-        puts $lef [format "%sRECT  0 0 %.3f %.3f ;" $indent $notch_x $height]
-        puts $lef [format "%sRECT  %.3f 0 %.3f %.3f ;" $indent $notch_x $width $notch_y]
-        incr covered
-    } else {
-        puts $lef $line
-    }
-}
-close $source
-close $lef
-file delete $views/wcg_box.lef
-if {!$covered} {
-    error "the abstract has no layer covered by the bounding box ($box_rect)"
-}
-
-# No obstruction may reach into the notch
-set source [open $views/wcg.lef]
-set in_obstruction 0
-foreach line [split [read $source] \n] {
-    set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "OBS"} {
-        set in_obstruction 1
-    } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
-        set in_obstruction 0
-    } elseif {$in_obstruction && [lindex $words 0] eq "RECT"} {
-        lassign [lrange $words 1 4] x1 y1 x2 y2
-        if {$x2 > $notch_x + 0.001 && $y2 > $notch_y + 0.001} {
-            error "obstruction $x1 $y1 $x2 $y2 reaches into the notch"
+# Abstract, layout, netlist and constraints at TT only
+if {$corner eq "TT"} {
+    # Abstract
+    # Each occupied layer is covered by the L, not the bounding box, so the
+    # notch stays free for the top level's cells and wires.
+    write_abstract_lef -bloat_occupied_layers $views/wcg_box.lef
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set notch_x [expr {2 * $width / 3}]
+    set notch_y [expr {$height / 2}]
+    set box_rect [format "RECT  0 0 %g %g ;" $width $height]
+    set source [open $views/wcg_box.lef]
+    set lef [open $views/wcg.lef w]
+    set covered 0
+    foreach line [split [string trimright [read $source] \n] \n] {
+        if {[string trim $line] eq $box_rect} {
+            set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+            puts $lef [format "%sRECT  0 0 %.3f %.3f ;" $indent $notch_x $height]
+            puts $lef [format "%sRECT  %.3f 0 %.3f %.3f ;" $indent $notch_x $width $notch_y]
+            incr covered
+        } else {
+            puts $lef $line
         }
     }
-}
-close $source
-puts "Views: wcg.lef, $covered layers covered by the L"
-
-# Layout, netlist and constraints
-foreach {from to} {gds wcg.gds v wcg.v def wcg.def} {
-    if {[file exists $results/$stem.$from]} {
-        file copy -force $results/$stem.$from $views/$to
+    close $source
+    close $lef
+    file delete $views/wcg_box.lef
+    if {!$covered} {
+        error "the abstract has no layer covered by the bounding box ($box_rect)"
     }
-}
-foreach mode {func shift} {
-    file copy -force $::env(WCG_ROOT)/constraints/$mode.sdc $views/wcg_$mode.sdc
+
+    # No obstruction may reach into the notch
+    set source [open $views/wcg.lef]
+    set in_obstruction 0
+    foreach line [split [read $source] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [lindex $words 0] eq "RECT"} {
+            lassign [lrange $words 1 4] x1 y1 x2 y2
+            if {$x2 > $notch_x + 0.001 && $y2 > $notch_y + 0.001} {
+                error "obstruction $x1 $y1 $x2 $y2 reaches into the notch"
+            }
+        }
+    }
+    close $source
+    puts "Views: wcg.lef, $covered layers covered by the L"
+
+    # Layout, netlist and constraints
+    foreach {from to} {gds wcg.gds v wcg.v def wcg.def} {
+        if {[file exists $results/$stem.$from]} {
+            file copy -force $results/$stem.$from $views/$to
+        }
+    }
+    foreach mode {func shift} {
+        file copy -force $::env(WCG_ROOT)/constraints/$mode.sdc $views/wcg_$mode.sdc
+    }
 }
