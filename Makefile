@@ -87,7 +87,7 @@ eco-repair: eco-setup
 	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 
 eco: eco-repair
-	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/eco-repair flow/eco.tcl flow/eco_nets.tcl -- \
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/eco-repair flow/eco.tcl flow/eco_nets.tcl flow/timing_summary.tcl -- \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final database, extracted timing and GDS

@@ -94,6 +94,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 pin_access
 global_route -congestion_report_file $reports/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Timing at global route, the last point at which to judge the ECO before
+# the hour of detailed routing
+source $::env(WCG_FLOW)/timing_summary.tcl
+estimate_parasitics -global_routing
+write_timing_summary $reports/5_4_eco_grt.txt
+
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]

@@ -190,3 +190,43 @@ without macros. A dash means the stage was not reached.
      - 0 in 101 of 504 windows
      - 16,138
      - 07-eco, 08-e1l-signoff
+   * - F1
+     - 7e5cb42 (stitching of 91b35ea)
+     - placement, chains stitched by clock net
+     - -7.7
+     - -0.04
+     - \-
+     - \-
+     - \-
+     - 13,766
+     - 09-f1
+   * - F1 tree
+     - 7e5cb42
+     - balanced tree and repair
+     - -16.2
+     - -0.88
+     - 8.0 at FF (met)
+     - \-
+     - \-
+     - \-
+     - 09-f1
+   * - F1 routed
+     - 7e5cb42
+     - detailed route, extracted in the ECO's first step
+     - -161.0
+     - -80.3
+     - -46.5 at FF
+     - 0
+     - 0 (router)
+     - 15,016
+     - 09-f1
+   * - F1 ECO
+     - 7e5cb42, ECO of b29ce1a
+     - ECO repairs (split, padding, setup, 503 hold buffers), global route; detailed routing stopped
+     - -21.9 (setup stage), -57.4 (hold stage), -74.0 (global route), estimates
+     - -1.49
+     - -6.4 at FF (estimate)
+     - 0
+     - \-
+     - \-
+     - 09-f1
