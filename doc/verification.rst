@@ -74,6 +74,11 @@ APB, sets CTRL.enable, runs its case set and checks STATUS at the end.
 Every beat is compared with the vectors in all 80 bits, and data, ID and
 last must hold while a beat waits.
 
+The testbench runs at 1 ps resolution and takes the high half of clk
+rounded down to 1 ps (0.508 ns). The low half of 0.50925 ns then rounds
+to 0.509 ns, so clk runs at 1.017 ns instead of 1.01725 ns. This is
+within the 1% that sign-off allows, and cycle counts are not affected.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
