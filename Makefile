@@ -3,7 +3,9 @@
 SHELL     := /bin/bash
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Threads of each flow step, pinned so that a run repeats exactly. A full
+# sign-off run takes 10 of the 15 cores through the flow; CI takes 8 (below).
+NUM_CORES ?= 10
 
 WORK    := build/flow
 RESULTS := $(WORK)/results/asap7/wcg/base
@@ -218,7 +220,7 @@ ci:
 	signoff run signoff/wcg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) \
 	    > $(CI_OUT).log 2>&1 & groups=$$!; \
 	python3 model/test_model.py || status=1; \
-	$(MAKE) --no-print-directory ci-place || status=1; \
+	$(MAKE) --no-print-directory ci-place NUM_CORES=8 || status=1; \
 	signoff run signoff/wcg.toml --early $(GLOBAL_PLACED) --out $(CI_OUT)-early \
 	    > $(CI_OUT)-early.log 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory check CHECKED=$(GLOBAL_PLACED) || status=1; \
