@@ -104,14 +104,19 @@ final-steps:
 	$(ORFS_BACKEND) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views, one corner a session
-# The three sessions run side by side, each on one thread.
+# The three corner sessions and the two that write each mode's constraints
+# run side by side, each on one thread.
 views: final
 	@mkdir -p build/logs; status=0; \
 	for corner in SS TT FF; do \
 	    $(ORFS_BACKEND) NUM_CORES=1 run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        WCG_VIEW_CORNER=$$corner > build/logs/views_$$corner.log 2>&1 & \
 	done; \
-	for corner in SS TT FF; do wait -n || status=1; done; \
+	for mode in func shift; do \
+	    $(ORFS_BACKEND) NUM_CORES=1 run RUN_SCRIPT=$(ROOT)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	        WCG_VIEW_MODE=$$mode > build/logs/views_$$mode.log 2>&1 & \
+	done; \
+	for session in SS TT FF func shift; do wait -n || status=1; done; \
 	tail -n 3 build/logs/views_*.log; exit $$status
 
 # Clock and layout checks on the final database

@@ -14,7 +14,6 @@ read_sdc $::env(WCG_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Extraction of the routed layout
-remove_fillers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $results/5_4_eco_input.spef
@@ -29,26 +28,91 @@ foreach corner $::env(CORNERS) {
 }
 write_timing_summary $reports/5_4_eco_before.txt
 
-set before_pins [::wcg_eco_net_pins $block 1]
 set before_insts {}
 foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repairs
-# Sizing and threshold swaps come first, and buffers only where they must:
-# the design repair's slew buffers and the hold buffers.
+# Threshold swaps
+# A swap keeps the cell's footprint and pins, so the routed wires stay as
+# they are. The few cells that the resizer sizes up instead go back to their
+# own size, at the fastest threshold.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(WCG_ECO_SETUP_MARGIN) \
+    -repair_tns $::env(WCG_ECO_SWAP_TNS_PERCENT) -max_iterations $::env(WCG_ECO_SWAP_ITERATIONS) \
+    -skip_last_gasp -verbose
+
+set swapped {}
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] eq $master} {
+        continue
+    }
+    set before [dict get $before_insts $name]
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $before -> before_base before_vt
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base
+    if {$base ne $before_base} {
+        replace_cell [get_cells $name] ${before_base}SL
+        incr restored
+    }
+    if {[[$inst getMaster] getName] ne $before} {
+        lappend swapped $name
+    }
+}
+puts "ECO: [llength $swapped] cells swapped to a faster threshold, $restored of them back at their own size"
+
+# Hold in both modes, with scan_en free as at global route. A swapped cell
+# on a path with less hold slack than the margin takes its old threshold
+# back.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set hold_margin [sta::time_ui_sta [expr {$::env(WCG_ECO_HOLD_MARGIN) * 1e-12}]]
+set reverted 0
+foreach name $swapped {
+    set worst 1.0
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst < $hold_margin} {
+        replace_cell [get_cells $name] [dict get $before_insts $name]
+        incr reverted
+    }
+}
+puts "ECO: $reverted swaps taken back for hold"
+write_timing_summary $reports/5_4_eco_swaps.txt
+
+# Buffers only where they must
+# The swaps need no routing. Hold misses and slew or capacitance misses need
+# buffers, and only then is the block legalized and routed again.
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "ECO: hold %.1f ps with scan_en free, %d slew and %d capacitance misses" \
+    $hold_slack $slew_misses $cap_misses]
+if {$hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+    puts "ECO: no buffers needed, routing kept"
+    orfs_write_db $results/5_4_eco.odb
+    return
+}
+remove_fillers
+set before_pins [::wcg_eco_net_pins $block 1]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# Design and hold repair
 global_route -start_incremental
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(WCG_ECO_SLEW_MARGIN) -cap_margin $::env(WCG_ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 write_timing_summary $reports/5_4_eco_design.txt
-
-repair_timing -setup -setup_margin $::env(WCG_ECO_SETUP_MARGIN) -skip_buffering \
-    -skip_gate_cloning -skip_last_gasp -repair_tns $::env(WCG_ECO_TNS_PERCENT) \
-    -max_iterations $::env(WCG_ECO_SETUP_ITERATIONS) -verbose
-write_timing_summary $reports/5_4_eco_setup.txt
 
 # Hold in both modes, with scan_en free as at global route
 unset_case_analysis [get_ports scan_en]

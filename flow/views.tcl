@@ -2,7 +2,7 @@
 #
 # Run through the flow's environment with WCG_VIEW_CORNER set to SS, TT or FF,
 # and WCG_VIEW_SOURCE naming an earlier stage than 6_final if need be.
-# The TT session also writes the abstract, netlist, GDS, SPEF and SDC copies.
+# The TT session also writes the abstract and the netlist and GDS copies.
 
 set corner $::env(WCG_VIEW_CORNER)
 set views $::env(WCG_VIEWS)
@@ -102,13 +102,10 @@ if {$corner eq "TT"} {
     close $source
     puts "Views: wcg.lef, $covered layers covered by the L"
 
-    # Layout, netlist and constraints
+    # Layout and netlist
     foreach {from to} {gds wcg.gds v wcg.v def wcg.def} {
         if {[file exists $results/$stem.$from]} {
             file copy -force $results/$stem.$from $views/$to
         }
-    }
-    foreach mode {func shift} {
-        file copy -force $::env(WCG_ROOT)/constraints/$mode.sdc $views/wcg_$mode.sdc
     }
 }
