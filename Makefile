@@ -27,7 +27,7 @@ STAGE = STAGE_DIR=$(WORK) STAGE_SETTINGS='$(DONT_USE)' scripts/stage
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan ci-place place cts route eco final final-steps views signoff check check-backend mutant-traces netlist-traces model-test ci clean
+.PHONY: all synth floorplan ci-place place cts route eco final final-steps views check-models signoff check check-backend mutant-traces netlist-traces model-test ci clean
 
 all: place
 
@@ -119,6 +119,23 @@ views: final
 	for session in SS TT FF func shift; do wait -n || status=1; done; \
 	tail -n 3 build/logs/views_*.log; exit $$status
 
+# Liberty models against the final layout, one corner a session
+# A few clock-to-output and setup arcs of each model are held to the block's
+# own timing at the same corner. The check must also fail on the FF model
+# timed at SS.
+check-models:
+	@mkdir -p build/logs; status=0; \
+	for corner in SS TT FF; do \
+	    $(ORFS_BACKEND) NUM_CORES=1 run RUN_SCRIPT=$(ROOT)/scripts/check_models.tcl RUN_LOG_NAME_STEM=check_models_$$corner \
+	        CHECK_CORNER=$$corner > build/logs/check_models_$$corner.log 2>&1 & \
+	done; \
+	for corner in SS TT FF; do wait -n || status=1; done; \
+	grep -h -E "^(FAIL )?(SS|TT|FF)[ :]" build/logs/check_models_{SS,TT,FF}.log; \
+	$(ORFS_BACKEND) NUM_CORES=1 run RUN_SCRIPT=$(ROOT)/scripts/check_models.tcl RUN_LOG_NAME_STEM=check_models_wrong \
+	    CHECK_CORNER=SS CHECK_MODEL=$(ROOT)/build/views/wcg_FF.lib > build/logs/check_models_wrong.log 2>&1; \
+	test $$? -ne 0 && grep "FAIL SS clk to tap_data\[0\] rise: model" build/logs/check_models_wrong.log || status=1; \
+	exit $$status
+
 # Clock and layout checks on the final database
 # Skew at every corner and mode from the extracted SPEF, clock pin slew at TT,
 # utilization over the L and the SLVT share.
@@ -155,10 +172,10 @@ signoff:
 	( $(RTL_CHECKS) ) > build/logs/rtl_checks.log 2>&1 & rtl_checks=$$!; \
 	$(MAKE) --no-print-directory final || status=1; \
 	if [ $$status -eq 0 ]; then \
-	    $(MAKE) --no-print-directory views > build/logs/views.log 2>&1 & views=$$!; \
+	    ( $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-models ) > build/logs/views.log 2>&1 & views=$$!; \
 	    ( $(LAYOUT_CHECKS) ) > build/logs/layout_checks.log 2>&1 & layout_checks=$$!; \
 	    signoff run signoff/wcg.toml -D work=$(WORK) -j $(SIGNOFF_JOBS) --record || status=1; \
-	    wait $$views || { echo "views failed, see build/logs/views.log"; status=1; }; \
+	    wait $$views || { echo "views or the model check failed, see build/logs/views.log"; status=1; }; \
 	    wait $$layout_checks || { echo "layout checks failed, see build/logs/layout_checks.log"; status=1; }; \
 	    cat build/logs/layout_checks.log; \
 	fi; \

@@ -501,8 +501,11 @@ the hold buffers during global placement.
 
 Requests enter on the west edge. The tap pins sit on the notch's inner
 vertical edge on M6, facing the consumer. APB, pclk and presetn are on
-the south edge under the east arm, and clk, rst_n and the scan ports on
-the south edge under the west arm. The notch holds no rows, cells, pins,
+the south edge under the east arm, and rst_n and the scan ports on the
+south edge under the west arm. The clk pin sits on the south edge within
+2 um of the notch's west edge, between the two factor memories, where the
+arms meet and the root clock gate stands, so that the tree's trunk runs
+the same length into each arm. The notch holds no rows, cells, pins,
 grid or wires, and every routing layer is blocked there.
 
 The grid has the standard M1 and M2 rails, straps on M5, M6 and M7, and
