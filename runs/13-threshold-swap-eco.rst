@@ -1,0 +1,73 @@
+Run 13: G2's global-route paths and an ECO of threshold swaps
+=============================================================
+
+Why
+---
+
+G2 ended its global-route stage at -69.9 ps of setup at SS (TNS
+-13.5 ns), with hold met, after its setup repair had reached -29.4 ps.
+The ECO of run record 12 cleared every signal wire and routed the whole
+block again, about two hours on 4 threads, so a repair judged before it
+did not hold and a clean sign-off run did not fit in five hours. We read
+G2's worst paths on its global-route database and tried a repair that
+keeps every wire.
+
+Worst paths at global route
+---------------------------
+
+We loaded G2's 5_1_grt.odb, routed it globally again with the stage's
+layer settings and timed it on global-route parasitics (-69.9 ps, the
+stage's own figure). Of the 300 worst endpoints, 215 start at the solver
+control's pipeline tag ``u_solver.accumulate``, which every lane's store
+and accumulators read, and 74 at the lanes' own ``read_select``
+(runs/excerpts/g2-grt-worst-path.txt).
+
+.. code-block:: none
+
+   -69.9 193 u_solver.accumulate[*]/QN -> u_solver.g_lane[*].u_lane.u_store.g_entry[*].g_slot[*].value[*]/D
+   -46.0  22 u_solver.accumulate[*]/QN -> u_solver.g_lane[*].u_lane.g_accumulator[*].value_im[*]/D
+   -28.2  74 u_solver.g_lane[*].u_lane.read_select[*]/QN -> u_solver.g_lane[*].u_lane.u_store.g_entry[*].g_slot[*].value[*]/D
+
+The worst path's tag register sits on the engine gate's branch and gets
+its clock at 522.9 ps, while the store register that captures it gets
+its clock at 440.3 ps, so 83 ps of skew count against the path. The tag
+then crosses to lane 0 through a BUFx10 and a BUFx3 that drives 24 loads
+on 23.4 fF, 170 ps in one stage. Both causes sit in the tag's fanout from
+the hub to three lanes: a late launch branch and a long, weakly driven
+net. Neither is a matter of the wires' final shapes, and the 40 ps lost
+after setup repair at global route were not traced further.
+
+Threshold swaps
+---------------
+
+ASAP7's three thresholds share each cell's footprint and pins, so a swap
+changes no placement and no wire. On the same database and parasitics,
+``repair_timing -setup -sequence vt_swap`` (margin 5 ps, 10% of the
+failing endpoints, 200 iterations, 922 s on 2 threads) swapped 1,338
+cells and sized none (runs/excerpts/g2-grt-swaps.txt):
+
+.. list-table:: G2 at global route, global-route parasitics
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After the swaps
+   * - Setup at SS, worst and total
+     - -69.9 ps, -13.54 ns
+     - -13.2 ps, -0.25 ns
+   * - Hold at SS and FF (scan_en free)
+     - 23.7 and 9.1 ps
+     - 20.8 and 7.8 ps
+   * - Cells changed
+     - \-
+     - 1,338 threshold swaps, 0 sized, 0 buffers
+
+An earlier trial on placement parasitics swapped 111 cells and sized 3 up,
+which would have changed their footprints. The ECO (flow/eco.tcl, commit
+43eca6d) therefore swaps thresholds first and puts any cell that the
+resizer sized back at its own size, at the fastest threshold. A swapped
+cell whose output has less hold slack than the 5 ps margin, with scan_en
+free, takes its old threshold back. Only if hold, slew or capacitance then
+still miss does the ECO insert buffers and route the block again along the
+kept guides, as before.

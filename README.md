@@ -118,9 +118,10 @@ Icarus Verilog 13, KLayout and Python 3.
 | `make ci-place` | Synthesis, floorplan and global placement with scan stitching, each stage redone only when its inputs' content changed |
 | `make place` | The rest of placement: buffering, legalization and timing repair |
 | `make route` | The clock tree, then global routing with the clock balance and the design, setup and hold repairs, detailed routing and filler |
-| `make eco` | The ECO on the routed and extracted layout: sizing, threshold swaps, slew and hold buffers, and only the changed nets routed again |
+| `make eco` | The ECO on the routed and extracted layout: threshold swaps for setup, which keep the routing; only if hold, slew or capacitance still miss, buffers and a new detailed route along the kept guides |
 | `make final` | Everything up to the ECO, then the final layout, its extraction and GDS |
-| `make views` | The hand-off views at SS, TT and FF, one session a corner, side by side |
+| `make views` | The hand-off views at SS, TT and FF, one session a corner, and each mode's constraints written flat, side by side |
+| `make check-models` | Each corner's Liberty model against the block's own timing on the final layout at that corner |
 | `make signoff` | Everything above, then the views, the whole `signoff run` and the project's own checks side by side; the checks that read only the RTL run beside the flow |
 | `make model-test` | The model's tests |
 | `python3 model/gen_cases.py` | Writes the vectors in tests/cases/ |
