@@ -67,17 +67,16 @@ puts "ECO: [llength $swapped] cells swapped to a faster threshold, $restored of 
 # back.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-set hold_margin [sta::time_ui_sta [expr {$::env(WCG_ECO_HOLD_MARGIN) * 1e-12}]]
 set reverted 0
 foreach name $swapped {
-    set worst 1.0
+    set worst $::env(WCG_ECO_HOLD_MARGIN)
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
         set slack [get_property $pin slack_min]
         if {$slack ne "" && $slack < $worst} {
             set worst $slack
         }
     }
-    if {$worst < $hold_margin} {
+    if {$worst < $::env(WCG_ECO_HOLD_MARGIN)} {
         replace_cell [get_cells $name] [dict get $before_insts $name]
         incr reverted
     }
