@@ -71,3 +71,43 @@ cell whose output has less hold slack than the 5 ps margin, with scan_en
 free, takes its old threshold back. Only if hold, slew or capacitance then
 still miss does the ECO insert buffers and route the block again along the
 kept guides, as before.
+
+Swaps in place of setup repair at global route (G3)
+---------------------------------------------------
+
+G3 takes the clean sign-off run's tree database (equal to G2's, since
+placement and the tree repeated G2's figures exactly) through the
+global-route stage with one change in a copy of
+flow/global_route_repair.tcl: the resizer's setup repair and the full
+reroute after it are left out, and threshold swaps (the settings above)
+follow hold repair. It ran on 4 threads beside the clean run's detailed
+routing (runs/excerpts/g3-grt.txt).
+
+.. list-table:: End of the global-route stage, SS unless named
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - G2 (resizer, then hold)
+     - G3 (hold, then swaps)
+   * - Setup, worst and total
+     - -69.9 ps, -13.54 ns
+     - -28.4 ps, -2.76 ns
+   * - Hold at SS and FF
+     - 23.7 and 9.1 ps
+     - 22.4 and 1.7 ps
+   * - Hold buffers
+     - 95
+     - 80
+   * - Spread of clk's registers
+     - 54.8 ps
+     - 54.3 ps
+   * - Repair hook
+     - 32 minutes
+     - 26 minutes
+
+The resizer's buffers and sizes, once legalized and routed again, are
+where G2 lost its setup, and swaps need neither step. On G2's own result
+the swaps reached -13.2 ps, so the resizer's repair followed by swaps
+without a reroute should do better than either alone. G3 was judged at
+global route only and was not routed in detail.
