@@ -105,7 +105,9 @@ final-steps:
 
 # Hand-off views, one corner a session
 # The three corner sessions and the two that write each mode's constraints
-# run side by side, each on one thread.
+# run side by side, each on one thread. The written constraints must read no
+# other file, and the same test must fail on the committed func.sdc, which
+# sources the sign-off command's helpers.
 views: final
 	@mkdir -p build/logs; status=0; \
 	for corner in SS TT FF; do \
@@ -117,7 +119,17 @@ views: final
 	        WCG_VIEW_MODE=$$mode > build/logs/views_$$mode.log 2>&1 & \
 	done; \
 	for session in SS TT FF func shift; do wait -n || status=1; done; \
-	tail -n 3 build/logs/views_*.log; exit $$status
+	tail -n 3 build/logs/views_*.log; \
+	for sdc in build/views/wcg_func.sdc build/views/wcg_shift.sdc constraints/func.sdc; do \
+	    if grep -Eq '^[[:space:]]*source[[:space:]]' $$sdc || ! grep -q create_clock $$sdc; then \
+	        echo "$$sdc is not a plain constraint file"; \
+	    else \
+	        echo "$$sdc is plain"; \
+	    fi; \
+	done | tee build/logs/views_plain.log; \
+	grep -q "^constraints/func.sdc is not a plain" build/logs/views_plain.log || status=1; \
+	if grep -q "^build/views/.* is not a plain" build/logs/views_plain.log; then status=1; fi; \
+	exit $$status
 
 # Liberty models against the final layout, one corner a session
 # A few clock-to-output and setup arcs of each model are held to the block's

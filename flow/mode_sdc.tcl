@@ -4,7 +4,7 @@
 # shift. The port budgets count from the registers' mean clock arrival, which
 # the committed constraints compute from the layout with the sign-off
 # command's helpers, so the hand-off copy is written by write_sdc after they
-# have run, at TT, and reads no other file.
+# have run, at TT. The views target checks that it reads no other file.
 
 set mode $::env(WCG_VIEW_MODE)
 set views $::env(WCG_VIEWS)
@@ -21,10 +21,4 @@ read_sdc $::env(WCG_ROOT)/constraints/$mode.sdc
 read_spef $results/$stem.spef
 
 write_sdc -no_timestamp -digits 3 $views/wcg_$mode.sdc
-set file [open $views/wcg_$mode.sdc]
-set text [read $file]
-close $file
-if {[regexp -line {^\s*source\s} $text] || ![regexp {create_clock} $text]} {
-    error "wcg_$mode.sdc is not a plain constraint file"
-}
 puts "Views: wcg_$mode.sdc"
