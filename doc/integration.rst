@@ -308,7 +308,13 @@ Views
 It first brings the layout up to date, and each flow stage is redone only
 when its inputs' content has changed. Each corner is written in an
 OpenROAD session of its own, the three side by side on one thread each,
-with their logs in build/logs/views_SS.log, views_TT.log and views_FF.log.
+with their logs in build/logs/views_SS.log, views_TT.log and views_FF.log,
+and two more sessions write each mode's constraints. The committed
+constraints compute the port budgets from the registers' clock arrivals
+with the sign-off command's helpers, so the hand-off copies are written
+out after that step and read no other file. ``make check-models`` then
+holds a few arcs of each model to the block's own timing on the layout at
+the same corner, within 2% or 2 ps.
 A session with several corners loaded would give the fast model the slow
 clock-to-output and hide hold misses at the top level. ``make signoff``
 builds the views once the final layout is written.
@@ -333,7 +339,7 @@ builds the views once the final layout is written.
      - Final layout as DEF
      -
    * - wcg_func.sdc, wcg_shift.sdc
-     - Constraints of each mode
+     - Constraints of each mode, written flat at TT by write_sdc, with the port budgets resolved against their reference registers
      -
    * - wcg_SS.lib, wcg_TT.lib, wcg_FF.lib
      - Liberty timing models in functional mode

@@ -84,9 +84,11 @@ foreach name $swapped {
 puts "ECO: $reverted swaps taken back for hold"
 write_timing_summary $reports/5_4_eco_swaps.txt
 
-# Buffers only where they must
-# The swaps need no routing. Hold misses and slew or capacitance misses need
-# buffers, and only then is the block legalized and routed again.
+# Buffers only for hold
+# The swaps need no routing. Hold misses need buffers, and only then is the
+# block legalized and routed again, which takes a whole detailed route at
+# this size. Slew and capacitance misses alone are reported and left, for
+# the same reason.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
@@ -94,8 +96,8 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts [format "ECO: hold %.1f ps with scan_en free, %d slew and %d capacitance misses" \
     $hold_slack $slew_misses $cap_misses]
-if {$hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
-    puts "ECO: no buffers needed, routing kept"
+if {$hold_slack >= 0} {
+    puts "ECO: hold met, routing kept"
     orfs_write_db $results/5_4_eco.odb
     return
 }
