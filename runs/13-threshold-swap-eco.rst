@@ -111,3 +111,44 @@ where G2 lost its setup, and swaps need neither step. On G2's own result
 the swaps reached -13.2 ps, so the resizer's repair followed by swaps
 without a reroute should do better than either alone. G3 was judged at
 global route only and was not routed in detail.
+
+The resizer's repair, then swaps (G4)
+-------------------------------------
+
+G4 is G2's global-route stage from the same tree database with threshold
+swaps added after hold repair and before the clock balance, with no
+reroute between hold repair and the swaps' timing (runs/excerpts/g4-grt.txt,
+4 threads beside R1's detailed route). The resizer's own repair ran as
+in G2 and reached -29.4 ps, hold repair added the same 95 buffers, and
+after the full reroute the swaps took setup to -13.6 ps. The balance
+round's reroute that follows (no pad was needed) left -14.6 ps.
+
+.. list-table:: End of the global-route stage, SS unless named
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - G2
+     - G3
+     - G4
+   * - Setup, worst and total
+     - -69.9 ps, -13.54 ns
+     - -28.4 ps, -2.76 ns
+     - -14.6 ps, -0.40 ns
+   * - Hold at SS and FF
+     - 23.7 and 9.1 ps
+     - 22.4 and 1.7 ps
+     - 24.0 and 2.1 ps
+   * - Spread of clk's registers
+     - 54.8 ps
+     - 54.3 ps
+     - 54.5 ps
+   * - Repair hook, 4 threads
+     - 32 minutes
+     - 26 minutes
+     - 45 minutes
+
+G4 is the first global-route result within the 20 ps at which detailed
+routing should start. It came after R1 had passed global route, so R1
+routes G2's result, and G4's change is left for the next run. G4 was not
+routed in detail either.
