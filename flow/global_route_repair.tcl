@@ -39,6 +39,15 @@ unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 reroute_edits
 
+# Setup by threshold swaps
+# A swap keeps the footprint, so no cell moves and the global routes stay.
+# After the resizer's repair and the reroute that follows hold repair, they
+# took G4 from -69.9 to -13.6 ps (run record 13).
+repair_timing -setup -sequence vt_swap -setup_margin $::env(WCG_GRT_SWAP_MARGIN) \
+    -repair_tns $::env(WCG_GRT_SWAP_TNS_PERCENT) -max_iterations $::env(WCG_GRT_SWAP_ITERATIONS) \
+    -skip_last_gasp -verbose
+write_timing_summary $reports/5_1_grt_swaps.txt
+
 # Clock balance
 # The tree was balanced on placement estimates, and its spread on the routed
 # wires was 118.6 ps in run F1 against 58.5 ps estimated. Early branches are

@@ -8,6 +8,12 @@
 export SKIP_INCREMENTAL_REPAIR = 1
 export WCG_GRT_BALANCE_ROUNDS  = 3
 
+# Threshold swaps after the repairs: margin in ps, share of the failing
+# endpoints and iterations. They took about 15 minutes of G4's stage.
+export WCG_GRT_SWAP_MARGIN        = 5
+export WCG_GRT_SWAP_TNS_PERCENT   = 10
+export WCG_GRT_SWAP_ITERATIONS    = 200
+
 # The stock metrics took 12 minutes in the tree step at this size, so they
 # are skipped and each hook writes its own figures.
 export SKIP_REPORT_METRICS = 1
