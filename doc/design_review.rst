@@ -149,7 +149,7 @@ record 12.
      - The ECO took the wires off every net and routed the block again, so its repairs did not hold.
      - high
      - The main repair runs on global-route parasitics, each edit routed incrementally. The ECO sizes and swaps, adds few buffers, and routes again along the kept guides.
-     - F1 trials (run record 12): with unchanged wires kept, detailed routing met 1.4 million violations, so the ECO keeps guides, not wires. G1's ECO not yet run.
+     - F1 trials (run record 12): with unchanged wires kept, detailed routing met 1.4 million violations. The ECO now repairs setup by threshold swaps, which keep every footprint and wire, and routes again only for hold misses (run record 13). On G2's global-route result the swaps alone took setup from -69.9 to -13.2 ps with hold kept, and at global route the resizer's repair followed by swaps without a reroute ended at -14.6 ps (G4). On the routed layout see run record 14.
    * - C6
      - Scan-shift hold was not repaired in the flow.
      - medium
@@ -169,7 +169,7 @@ record 12.
      - ``make signoff`` from an empty folder took about seven hours.
      - high
      - Thread counts pinned, the tree's setup repair bounded (5% of endpoints, 200 iterations), ECO stages reduced to one, views, the command's run and the own checks side by side, RTL checks beside the flow.
-     - Stage times of G1 (run record 12). No whole ``make signoff`` from an empty folder has run yet.
+     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that took far longer than F1's 73 minutes, so the five hours were not met.
    * - C10
      - CI took 33 to 42 minutes against the aim of 20.
      - medium

@@ -139,9 +139,12 @@ on the extracted final layout in functional mode
      - TT
      - FF
    * - Insertion delay of clk
-     - (release run)
-     - (release run)
-     - (release run)
+     - 458.5 to 513.3 ps over the registers, global-route parasitics (run R1)
+     - open
+     - open
+
+No final layout of the current RTL exists yet, so the extracted figures
+are open. They will come from the release run's layout checks.
 
 pclk needs no balancing against the top level's tree, because its budgets
 are half its period. Its arrival is carried in the models' arcs.
@@ -295,7 +298,7 @@ stay within the rest.
      - Measured
    * - Block's static drop, worse rail
      - 3%
-     - (release run)
+     - 1.08% on E1l (RTL before the clock change); open on the current RTL
 
 For IR analysis at the top level the macros draw 1.0 mW (each fmem),
 2.5 mW (each pmem) and 1.5 mW (tmem). The standard cells' power is given
@@ -361,8 +364,10 @@ Known misses
 ------------
 
 The block is signed off only when the sign-off command passes as a whole.
-The items below were missed on the last routed layout or are held as
-faults of the command.
+The items below were missed on the last routed layout (E1l, on the RTL
+before the clock change) or are held as faults of the command. The
+current RTL has not reached a final layout, and its figures so far come
+from global route.
 
 .. list-table::
    :header-rows: 1
@@ -373,19 +378,19 @@ faults of the command.
      - Measured
    * - Setup, functional mode, SS
      - No negative slack
-     - (release run)
+     - -14.6 ps at global route (G4); -39.3 ps on E1l's final layout (old RTL)
    * - Hold, both modes, worst of SS, TT and FF
      - No negative slack
-     - (release run)
+     - met at global route (G4, 2.1 ps at FF); -19.7 ps at FF on E1l's final layout
    * - Core skew of clk, worst corner
      - 80 ps
-     - (release run)
+     - 54.5 ps spread at global route (G4); 81.2 ps at SS on E1l's final layout
    * - Clock-pin slew at TT
      - 60 ps
-     - (release run)
+     - 100.9 ps on E1l's final layout; open on the current RTL
    * - Data-pin slew at SS
      - 320 ps
-     - (release run)
+     - six pins over on E1l's final layout (354 ps); open on the current RTL
    * - Mutants caught
      - 26 of 30
      - 23 of 30, held as a fault of the command

@@ -45,3 +45,60 @@ regions.
    * - Pin access (9), global route and its repairs
      - 45.6
      - 00:59
+
+Detailed route
+--------------
+
+Detailed routing started at 00:59 and spent 11 minutes on pin access.
+Its violations then fell far more slowly than F1's, whose netlist had
+the old clock structure and no lane regions:
+
+.. list-table:: Violations after each iteration
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - 0
+     - 1
+     - 2
+     - 3
+   * - F1 (8 threads, 73 minutes in all)
+     - 30,462
+     - 4,664
+     - 3,494
+     - 138
+   * - R1 (10 threads)
+     - 50,251
+     - 11,939
+     - 10,550
+     - not finished
+
+Each of R1's first three iterations took about 50 to 60 minutes, against
+22, 19 and 12 on F1. Global routing had no overflow in either run, and
+its use of the layers was about the same (23.2% in R1, 22.6% in F1), so
+the router's trouble is local. The lanes now sit in boxes around the hub
+at a higher local density than F1's spread placement, which is the likely
+cause, but no map of the violations was written before the run was
+stopped, and the cause is not shown.
+
+Outcome
+-------
+
+R1 was still in its fourth iteration of detailed routing five hours
+after it started, so the ECO, the final layout, the views, the command's
+run and the layout checks did not run on it, and the five hours of C9
+are missed. Through global route R1 took 124 minutes against the budget.
+The RTL checks beside the flow passed in 8 minutes (four-state check,
+and the surviving mutants' port traces with the caught mutant failing as
+it must).
+
+What the next run needs, from this record and run record 13:
+
+- Global route with G4's repair order, which ends at -14.6 ps and so
+  starts detailed routing within the 20 ps it should.
+- A detailed route that fits: a map of R1's violations from its maze
+  log or a DRC report at an early iteration, and then a fix at its cause
+  (lane box margins, a lower density in the boxes, or placement padding)
+  judged by the first iteration's count, which in F1 and R1 already set
+  the pace of the iterations after it.
+- The ECO of threshold swaps, untried on a routed layout.

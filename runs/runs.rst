@@ -310,6 +310,36 @@ without macros. A dash means the stage was not reached.
      - \-
      - \-
      - 12-g1-shallow-tree
+   * - G3 global route
+     - 6b2dbeb (R1's tree)
+     - hold repair, then threshold swaps in place of the resizer's setup repair
+     - -28.4
+     - -2.76
+     - 22.4 at SS, 1.7 at FF
+     - 0
+     - \-
+     - \-
+     - 13-threshold-swap-eco
+   * - G4 global route
+     - 6b2dbeb (R1's tree)
+     - the resizer's repair, hold repair, then threshold swaps with no reroute between
+     - -14.6
+     - -0.40
+     - 24.0 at SS, 2.1 at FF
+     - 0
+     - \-
+     - \-
+     - 13-threshold-swap-eco
+   * - R1
+     - fb55063 to 6b2dbeb
+     - make signoff from an empty folder, equal to G2 through global route, detailed routing not finished
+     - -69.9 at global route
+     - -13.5
+     - 23.7 at SS, 9.1 at FF
+     - 0
+     - 10,550 after 3 iterations
+     - 14,099 placed
+     - 14-clean-signoff
 
 Stage times
 -----------
@@ -319,32 +349,38 @@ Wall-clock minutes on this machine, with other runs beside them on the
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
    * - Stage
      - F1 (8 threads)
      - G1
      - G2 (4 threads)
+     - R1 (10 threads)
    * - Synthesis
      - 4.5
      - 4.7 (4 threads)
      - kept from G1
+     - 4.4
    * - Floorplan and placement
      - 23
      - 32 (6 threads)
      - 34
+     - 34.1
    * - Clock tree
      - 107
      - 81 (8 threads)
      - 50
+     - 40.0
    * - Pin access and global route
      - 18 (no repair)
      - 16 before the repairs (8 threads)
      - 28 before the repairs, 64 in all
+     - 45.6 in all (pin access 9)
    * - Detailed route
      - 73
      - open
-     - open
+     - stopped after its first iteration (75 minutes on 6 threads)
+     - pin access 11, then about 50, 60 and 50 minutes for the first three iterations (50,251, 11,939 and 10,550 violations), not finished
 
 ``make ci`` from an empty work folder took 27 minutes (synthesis 5.5,
 floorplan 4.7, global placement 12.3, then ``--early`` beside the

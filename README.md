@@ -15,27 +15,32 @@ The picture shows run E1l's final, routed layout (run records, ECO),
 filler and tap cells left out. The northeast notch is empty. Lanes 0 and
 2 each spread over both arms, which lengthens their wires.
 
-**Status: not signed off.** No whole `make signoff` from an empty build
-folder has run on the current commit. The best routed layout is still
-E1l (run records, ECO and sign-off on E1l), on the RTL before the clock
-change: routed with no violation, drc, lvs, routing, grid, macros,
-parasitics and corners passing, setup -39.3 ps at SS, hold -19.7 ps at
-FF, core skew 81.2 ps at SS against 80. Its hand-off views are written.
+**Status: not signed off.** One `make signoff` from an empty build
+folder (run R1, started on commit fb55063, its later stages' scripts
+committed by 6b2dbeb before it reached them) ran through global route in
+124 minutes and was still in detailed routing after five hours, with
+10,550 violations left after three iterations. It reached neither the
+final layout nor the command's run (run record 14). The best routed
+layout is still E1l (run records, ECO and sign-off on E1l), on the RTL
+before the clock change: routed with no violation, drc, lvs, routing,
+grid, macros, parasitics and corners passing, setup -39.3 ps at SS, hold
+-19.7 ps at FF, core skew 81.2 ps at SS against 80.
 
 The RTL changed after the freeze at 4b3ffc7, for the reason given in
 F1's path report: commit 391d011 puts at most two clock gates in series
 on any register, and gives the clock gates' test enables reset copies of
-their own. The back end followed (run record 12): the clk pin and the
-root gate sit between the factor memories, the tree's trunk nets have a
-double-width rule, the repairs and a clock balance run on global-route
-parasitics, the ECO is one stage, and each lane is fenced in its own box
-in global placement (run record 11). On the new RTL the tree's latest
-register arrives at 658 ps at SS (821 ps on F1), with 376 hold buffers
-against 2,522 (run G1). G2 adds the lane regions: its latest register
-arrives at 526 ps, 51 hold buffers met hold at SS after the tree, and
-global routing read -64.7 ps of setup before its repairs, against
--143.5 ps for G1 and -130.7 ps for F1, and -69.9 ps with hold met after
-them. Neither has reached the final layout.
+their own. The back end followed (run records 11 and 12): the clk pin
+and the root gate sit between the factor memories, the tree's trunk nets
+have a double-width rule, the repairs and a clock balance run on
+global-route parasitics, and each lane is fenced in its own box in
+global placement. On that flow R1 repeated G2 exactly: the tree's latest
+register at 526 ps at SS, and -69.9 ps of setup with hold met at the end
+of global route. Threshold swaps, which keep every footprint and wire,
+closed most of that gap (run record 13): after the resizer's repair and
+hold repair they end global route at -14.6 ps with hold met (G4), and
+the flow now runs them there. The ECO repairs setup by swaps alone and
+keeps the routing unless hold misses. Neither change has been through detailed routing yet, which at
+the lane regions' density is now the longest stage.
 
 Two sign-off items are held as faults of the command, each with a check
 of ours standing in: the mutant bar, whose seven survivors change no
@@ -58,7 +63,7 @@ the clock change.
 | Cells | 100,000 (planned size at three lanes) | 98,287 synthesized; 100,763 placed (G1), 102,711 placed with lane regions (G2) | run records 11 and 12 |
 | Core clock, setup at SS, placed | 1017.25 ps | -5.8 ps worst slack (G1), -5.7 ps (G2) | run records 11 and 12 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.7 ps; hold 21.2 ps at SS, -6.2 ps at FF, 51 hold buffers; latest register at 526 ps at SS (G1: -25.1 ps, 658 ps, 376 buffers; F1: -16.2 ps, 821 ps, 2,522 buffers) | G2, G1 |
-| Setup at global route, SS | no negative slack | -69.9 ps (TNS -13.5 ns) after the repairs there, -29.4 ps after setup repair alone, -64.7 ps before; hold 23.7 ps at SS and 9.1 ps at FF; clk's registers within 54.8 ps (G1 before repairs: -143.5 ps; F1: -130.7 ps) | G2 |
+| Setup at global route, SS | no negative slack | -14.6 ps (TNS -0.40 ns) with the resizer's repair, hold repair and threshold swaps, hold 24.0 ps at SS and 2.1 ps at FF (G4); -69.9 ps with the flow before commit 56cd7fa, hold 23.7 and 9.1 ps, clk's registers within 54.8 ps (G2, and R1 to the picosecond) | G4, R1 (run records 13, 14) |
 | Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -161.0 ps; hold -34.0 ps at SS, -46.5 ps at FF; 0 routing violations | F1 |
 | Setup and hold after the ECO's repairs, before routing | no negative slack | SS setup -55.7 ps (estimate); hold 10.5 ps at SS, -12.9 ps at FF (estimate, 16,466 hold buffers) | E1l |
 | Setup and hold after routing, func mode | no negative slack | SS setup -39.3 ps (557 endpoints); hold -6.2 ps at SS, -11.5 ps at TT, -19.7 ps at FF (174 endpoints) (miss) | sign-off on E1l |
@@ -131,37 +136,48 @@ Icarus Verilog 13, KLayout and Python 3.
 | `make mutant-traces` | The surviving mutants against the unmutated RTL, every output in every cycle of the ten runs |
 | `make netlist-traces` | The final netlist against the RTL, every output in every cycle of the ten runs after reset |
 
+On this machine `make ci` took 27 minutes from an empty folder, beside
+two flow runs (run table). `make signoff` from an empty folder has not
+finished yet: R1 took 124 minutes through global route on 10 threads and
+was still in detailed routing at five hours (run record 14). The views
+and the model check take about 3 and 6 minutes on E1l's layout.
+
 `bash .ci/run` installs what it needs and runs `make ci`. `make WORK=DIR`
 runs the flow in another work folder, and `signoff run signoff/wcg.toml -D
 work=DIR` judges it.
 
 ## Open items
 
-- No whole `make signoff` from an empty build folder has run on the
-  current flow, so every sign-off figure after routing is still E1l's,
-  on the old RTL: setup -39.3 ps at SS, hold -19.7 ps at FF, core skew
-  81.2 ps at SS, clock pins up to 100.9 ps at TT and six data pins over
-  the slew limit. The whole run's time is not measured either; the
-  stage times so far are in the run table, and the tree stage's setup
-  repair is now capped.
-- G1 and G2 (new RTL) have not finished detailed routing. G2 ends its
-  global route at -69.9 ps of setup with hold met; its setup repair had
-  reached -29.4 ps, and 40 ps were lost again across the hold buffers and
-  a full global route, not yet traced. That is outside the 20 ps at which
-  detailed routing should start.
-- The resizer stops with EST-0104 when it runs after clock padding at
-  global route, so the padding now comes after the repairs, and any hold
-  that the padding breaks is left to the ECO. The incremental global
-  router left congestion around padded pins with the trunk rule, so each
-  group of edits is routed again in full (about three minutes each).
-- The ECO cannot keep the wires of unchanged nets: on F1's routed layout
-  detailed routing then met 1,436,024 violations in its first iteration.
-  It now clears every signal wire and routes along the kept guides, which
-  routed F1's ECO to 0 violations but costs a whole detailed route (about
-  two hours on 4 threads); its result was not extracted.
-- The root gate's enable register was not moved beside the gate in G1
-  (the scan flop's inverted output goes through an inverter); the script
-  now follows the inverter, first used by G2.
+- No whole `make signoff` from an empty build folder has finished. R1
+  was still in detailed routing after five hours (run record 14), so
+  every sign-off figure after routing is still E1l's, on the old RTL:
+  setup -39.3 ps at SS, hold -19.7 ps at FF, core skew 81.2 ps at SS,
+  clock pins up to 100.9 ps at TT and six data pins over the slew limit.
+  The five-hour aim (C9) is missed.
+- Detailed routing of the lane-fenced layout: 50,251, 11,939 and 10,550
+  violations after R1's first three iterations, about 50 to 60 minutes
+  each on 10 threads, against 30,462, 4,664 and 3,494 on F1. Global
+  routing had no overflow and the same average use, so the cause is
+  local, likely the lanes' density in their boxes, but no violation map
+  was made.
+- G4's order at global route (-14.6 ps) is in the flow from commit
+  56cd7fa on, and has not been through detailed routing. G2's worst
+  paths there started at the solver's pipeline tag, launched on the
+  engine gate's branch 83 ps after the lanes' store registers and driven
+  to lane 0 through a 170 ps BUFx3 stage. That fanout is what the swaps
+  work around, and it is still there.
+- The ECO of threshold swaps has run only on a global-route database
+  (run record 13), not on a routed one. Slew and capacitance misses
+  alone no longer lead to a new detailed route. They are reported and
+  left. A hold miss still clears every signal wire and routes the block
+  again, about two hours at this size, because keeping the unchanged
+  nets' wires met 1,436,024 violations on F1.
+- Hand-off (issue 13): the views, the flat mode constraints and the
+  model check are scripted and were tried on E1l's layout only (every
+  checked arc within 1.2 ps, the FF model timed at SS failing all 18).
+  The power report, the integration notes' measured figures, the release
+  run, `signoff run --release` and the release note wait for a final
+  layout of the current RTL.
 - Each lane's enable now feeds about 81 leaf-gate enables through an AND
   gate, where it fed one gate before. The enable-to-gate checks are timed
   like any other path and have not been seen on a routed layout.
@@ -177,9 +193,12 @@ work=DIR` judges it.
   change added survivors 6 and 16 in the gate enables. The command's
   proof replaced none, under its 20 s CPU limit at any patience. Held as
   a fault of the command, with `make mutant-traces` standing in: no output
-  changes in any cycle of the ten runs for any of the seven survivors.
-  That is simulation, not a proof; 22 never fires in those runs and 29
-  only inside reset, and why 6 and 16 cannot be seen is not worked out.
+  changes in any cycle of the ten runs for any of the seven survivors
+  (again in R1's RTL checks). That is simulation, not a proof; 22 never
+  fires in those runs and 29 only inside reset, and why 6 and 16 cannot
+  be seen is not worked out.
+- Six lines of hold-repair code are repeated between the tree and
+  global-route hooks.
 - The cell count is about twice the plan's estimate. The choice of three
   lanes and its cost are in the run records (lanes).
 - The project's scan flush cannot see two drivers that agree during
