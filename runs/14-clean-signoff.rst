@@ -74,12 +74,33 @@ the old clock structure and no lane regions:
      - not finished
 
 Each of R1's first three iterations took about 50 to 60 minutes, against
-22, 19 and 12 on F1. Global routing had no overflow in either run, and
-its use of the layers was about the same (23.2% in R1, 22.6% in F1), so
-the router's trouble is local. The lanes now sit in boxes around the hub
-at a higher local density than F1's spread placement, which is the likely
-cause, but no map of the violations was written before the run was
-stopped, and the cause is not shown.
+22, 19 and 12 on F1, and the fourth was down to 8,894 violations halfway.
+Global routing had no overflow in either run, and its use of the layers
+was about the same (23.2% in R1, 22.6% in F1), so the router's trouble is
+local. A tally of the cells in each lane box at the end of global route
+shows where (runs/excerpts/r1-lane-density.txt):
+
+.. list-table:: Standard cells in the lane boxes, end of global route
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Area
+     - R1
+     - F1, same boxes
+   * - Lane boxes, cell area over free area
+     - 62.9 to 63.9%
+     - 42.0 to 45.3%
+   * - Lane boxes, pins per um2
+     - 24.5 to 24.9
+     - 16.4 to 18.2
+   * - West arm, cell area over free area
+     - 49.8%
+     - 44.4%
+
+Each lane sits at about 64% local utilization in its box, half again
+F1's pin density there, while the block as a whole is at 46%. That is
+the likely cause of the slow detailed route. A map of the violations was
+not written, so it is not shown that they lie in the boxes.
 
 Outcome
 -------
@@ -96,9 +117,10 @@ What the next run needs, from this record and run record 13:
 
 - Global route with G4's repair order, which ends at -14.6 ps and so
   starts detailed routing within the 20 ps it should.
-- A detailed route that fits: a map of R1's violations from its maze
-  log or a DRC report at an early iteration, and then a fix at its cause
-  (lane box margins, a lower density in the boxes, or placement padding)
-  judged by the first iteration's count, which in F1 and R1 already set
-  the pace of the iterations after it.
+- A detailed route that fits: lane boxes sized for about the block's
+  own utilization (they hold 64% now), or cell padding inside them,
+  judged by the cells' density in the boxes at placement and then by
+  the first iteration's violation count, which in F1 and R1 already set
+  the pace of the iterations after it. A DRC report at an early
+  iteration would show whether the violations lie in the boxes.
 - The ECO of threshold swaps, untried on a routed layout.

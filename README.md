@@ -158,8 +158,9 @@ work=DIR` judges it.
   violations after R1's first three iterations, about 50 to 60 minutes
   each on 10 threads, against 30,462, 4,664 and 3,494 on F1. Global
   routing had no overflow and the same average use, so the cause is
-  local, likely the lanes' density in their boxes, but no violation map
-  was made.
+  local. Each lane sits at about 64% utilization in its box, with half
+  again F1's pin density there, against 46% for the block. No violation
+  map was made to show that the violations lie in the boxes.
 - G4's order at global route (-14.6 ps) is in the flow from commit
   56cd7fa on, and has not been through detailed routing. G2's worst
   paths there started at the solver's pipeline tag, launched on the
