@@ -36,7 +36,10 @@ foreach inst [$block getInsts] {
 # Threshold swaps
 # A swap keeps the cell's footprint and pins, so the routed wires stay as
 # they are. The few cells that the resizer sizes up instead go back to their
-# own size, at the fastest threshold.
+# own size, at the fastest threshold. The incremental window must be open
+# first: on F1's routed database a swap outside it crashed in the global
+# router's callback (GlobalRouter::addDirtyNet).
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(WCG_ECO_SETUP_MARGIN) \
     -repair_tns $::env(WCG_ECO_SWAP_TNS_PERCENT) -max_iterations $::env(WCG_ECO_SWAP_ITERATIONS) \
     -skip_last_gasp -verbose
@@ -97,6 +100,7 @@ set cap_misses [sta::max_capacitance_violation_count]
 puts [format "ECO: hold %.1f ps with scan_en free, %d slew and %d capacitance misses" \
     $hold_slack $slew_misses $cap_misses]
 if {$hold_slack >= 0} {
+    global_route -end_incremental
     puts "ECO: hold met, routing kept"
     orfs_write_db $results/5_4_eco.odb
     return
@@ -108,8 +112,6 @@ foreach inst [$block getInsts] {
 }
 
 # Design and hold repair
-global_route -start_incremental
-
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(WCG_ECO_SLEW_MARGIN) -cap_margin $::env(WCG_ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
