@@ -152,3 +152,32 @@ G4 is the first global-route result within the 20 ps at which detailed
 routing should start. It came after R1 had passed global route, so R1
 routes G2's result, and G4's change is left for the next run. G4 was not
 routed in detail either.
+
+The ECO's swaps on a routed layout (F1)
+---------------------------------------
+
+No routed layout of the current RTL exists yet, so the ECO of commit
+a2c6e8d was tried on F1's routed database (old RTL, before the clock
+change), 4 threads. Its first try stopped at the first swap with signal
+11 in the global router's callback (``GlobalRouter::addDirtyNet`` under
+``dbInst::swapMaster``), because the incremental window was not open; the
+ECO now opens it before the swaps. Then, on F1's own extraction:
+
+.. code-block:: none
+
+   slow setup: worst slack -161.0 ps, total negative slack -80288.8 ps
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+   [INFO RSZ-0094] Found 2524 endpoints with setup violations.
+       Iter | Removed | Resized | Inserted | Cloned | Pin | Area  |   WNS   |  StTNS   |  EnTNS   | Viol
+         40* |     0 |      39 |        0 |      0 |   0 | +0.0% | -72.757 | -24028.1 | -62251.9 | 2524
+        134* |     0 |     132 |        0 |      0 |   0 | +0.0% | -50.674 | -19509.1 | -29736.2 | 2524
+        315* |     0 |     262 |        0 |      0 |   0 | +0.0% | -49.089 | -15905.3 | -11963.1 | 2524
+
+The swaps took F1's routed setup from -161.0 to -49.1 ps and its total
+from -80.3 to -12.0 ns with 262 cells and no change of footprint, but
+they ran past the 200 iterations that the ECO sets (the resizer's count
+goes on across its endpoints) at about 6 seconds an iteration, and the
+stage had not ended after 40 minutes. F1's hold misses (-46.5 ps at FF)
+would then send it to the buffer path and a whole detailed route, so the
+trial was stopped there. The ECO's time on a routed layout is not yet
+bounded.
