@@ -55,26 +55,29 @@ the old clock structure and no lane regions:
 
 .. list-table:: Violations after each iteration
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 14 14 14 14 16
 
    * - Run
      - 0
      - 1
      - 2
      - 3
+     - 4
    * - F1 (8 threads, 73 minutes in all)
      - 30,462
      - 4,664
      - 3,494
      - 138
+     - 1, then 0
    * - R1 (10 threads)
      - 50,251
      - 11,939
      - 10,550
-     - not finished
+     - 4,071
+     - 2,842
 
 Each of R1's first three iterations took about 50 to 60 minutes, against
-22, 19 and 12 on F1, and the fourth was down to 8,894 violations halfway.
+22, 19 and 12 on F1, and the next two about 30 minutes each.
 Global routing had no overflow in either run, and its use of the layers
 was about the same (23.2% in R1, 22.6% in F1), so the router's trouble is
 local. A tally of the cells in each lane box at the end of global route
@@ -105,10 +108,10 @@ not written, so it is not shown that they lie in the boxes.
 Outcome
 -------
 
-R1 was still in its fourth iteration of detailed routing five hours
-after it started, so the ECO, the final layout, the views, the command's
-run and the layout checks did not run on it, and the five hours of C9
-are missed. Through global route R1 took 124 minutes against the budget.
+R1 was still in detailed routing five hours after it started, with
+2,842 violations after its fifth iteration at six hours, so the ECO, the
+final layout, the views, the command's run and the layout checks did not
+run on it within the session, and the five hours of C9 are missed. Through global route R1 took 124 minutes against the budget.
 The RTL checks beside the flow passed in 8 minutes (four-state check,
 and the surviving mutants' port traces with the caught mutant failing as
 it must).

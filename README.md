@@ -19,7 +19,7 @@ filler and tap cells left out. The northeast notch is empty. Lanes 0 and
 folder (run R1, started on commit fb55063, its later stages' scripts
 committed by 6b2dbeb before it reached them) ran through global route in
 124 minutes and was still in detailed routing after five hours, with
-10,550 violations left after three iterations. It reached neither the
+2,842 violations left after five iterations at six hours. It reached neither the
 final layout nor the command's run (run record 14). The best routed
 layout is still E1l (run records, ECO and sign-off on E1l), on the RTL
 before the clock change: routed with no violation, drc, lvs, routing,
@@ -154,9 +154,10 @@ work=DIR` judges it.
   setup -39.3 ps at SS, hold -19.7 ps at FF, core skew 81.2 ps at SS,
   clock pins up to 100.9 ps at TT and six data pins over the slew limit.
   The five-hour aim (C9) is missed.
-- Detailed routing of the lane-fenced layout: 50,251, 11,939 and 10,550
-  violations after R1's first three iterations, about 50 to 60 minutes
-  each on 10 threads, against 30,462, 4,664 and 3,494 on F1. Global
+- Detailed routing of the lane-fenced layout: 50,251, 11,939, 10,550,
+  4,071 and 2,842 violations after R1's first five iterations, 30 to 60
+  minutes each on 10 threads, against 30,462, 4,664, 3,494, 138 and 1 on
+  F1. Global
   routing had no overflow and the same average use, so the cause is
   local. Each lane sits at about 64% utilization in its box, with half
   again F1's pin density there, against 46% for the block. No violation
