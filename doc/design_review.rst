@@ -169,7 +169,7 @@ record 12.
      - ``make signoff`` from an empty folder took about seven hours.
      - high
      - Thread counts pinned, the tree's setup repair bounded (5% of endpoints, 200 iterations), ECO stages reduced to one, views, the command's run and the own checks side by side, RTL checks beside the flow.
-     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that took far longer than F1's 73 minutes, so the five hours were not met.
+     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that still had 2,455 violations after six iterations and four hours, where F1's took 73 minutes. The run was stopped at 6 hours 11 minutes, so the five hours are missed. The lanes sit at about 64% utilization in their boxes.
    * - C10
      - CI took 33 to 42 minutes against the aim of 20.
      - medium

@@ -20,9 +20,7 @@ layer settings and timed it on global-route parasitics (-69.9 ps, the
 stage's own figure). Of the 300 worst endpoints, 215 start at the solver
 control's pipeline tag ``u_solver.accumulate``, which every lane's store
 and accumulators read, and 74 at the lanes' own ``read_select``
-(runs/excerpts/g2-grt-worst-path.txt).
-
-.. code-block:: none
+(runs/excerpts/g2-grt-worst-path.txt)::
 
    -69.9 193 u_solver.accumulate[*]/QN -> u_solver.g_lane[*].u_lane.u_store.g_entry[*].g_slot[*].value[*]/D
    -46.0  22 u_solver.accumulate[*]/QN -> u_solver.g_lane[*].u_lane.g_accumulator[*].value_im[*]/D
@@ -161,9 +159,7 @@ a2c6e8d was tried on F1's routed database (old RTL, before the clock
 change), 4 threads. Its first try stopped at the first swap with signal
 11 in the global router's callback (``GlobalRouter::addDirtyNet`` under
 ``dbInst::swapMaster``), because the incremental window was not open; the
-ECO now opens it before the swaps. Then, on F1's own extraction:
-
-.. code-block:: none
+ECO now opens it before the swaps. Then, on F1's own extraction::
 
    slow setup: worst slack -161.0 ps, total negative slack -80288.8 ps
    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed

@@ -74,10 +74,10 @@ the old clock structure and no lane regions:
      - 11,939
      - 10,550
      - 4,071
-     - 2,842
+     - 2,842, then 2,455
 
 Each of R1's first three iterations took about 50 to 60 minutes, against
-22, 19 and 12 on F1, and the next two about 30 minutes each.
+22, 19 and 12 on F1, and the next three 20 to 30 minutes each.
 Global routing had no overflow in either run, and its use of the layers
 was about the same (23.2% in R1, 22.6% in F1), so the router's trouble is
 local. A tally of the cells in each lane box at the end of global route
@@ -108,10 +108,13 @@ not written, so it is not shown that they lie in the boxes.
 Outcome
 -------
 
-R1 was still in detailed routing five hours after it started, with
-2,842 violations after its fifth iteration at six hours, so the ECO, the
-final layout, the views, the command's run and the layout checks did not
-run on it within the session, and the five hours of C9 are missed. Through global route R1 took 124 minutes against the budget.
+R1 was still in detailed routing five hours after it started. Its sixth
+iteration left 2,455 violations, falling by about a sixth an iteration
+against the stage's cap of 15, so the run was stopped at 05:06 in its
+seventh iteration, after 6 hours 11 minutes in all and 4 hours 7 minutes
+of detailed routing (peak 20.5 GB). The ECO, the final layout, the views,
+the command's run and the layout checks did not run on it, and the five
+hours of C9 are missed. Through global route R1 took 124 minutes against the budget.
 The RTL checks beside the flow passed in 8 minutes (four-state check,
 and the surviving mutants' port traces with the caught mutant failing as
 it must).

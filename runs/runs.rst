@@ -332,12 +332,12 @@ without macros. A dash means the stage was not reached.
      - 13-threshold-swap-eco
    * - R1
      - fb55063 to 6b2dbeb
-     - make signoff from an empty folder, equal to G2 through global route, detailed routing not finished
+     - make signoff from an empty folder, equal to G2 through global route, stopped in its seventh detailed-route iteration after 6 h 11 min
      - -69.9 at global route
      - -13.5
      - 23.7 at SS, 9.1 at FF
      - 0
-     - 2,842 after 5 iterations
+     - 2,455 after 6 iterations
      - 14,099 placed
      - 14-clean-signoff
 
@@ -380,7 +380,7 @@ Wall-clock minutes on this machine, with other runs beside them on the
      - 73
      - open
      - stopped after its first iteration (75 minutes on 6 threads)
-     - pin access 11, then about 50, 60 and 50 minutes for the first three iterations and 30 for each of the next two (50,251, 11,939, 10,550, 4,071 and 2,842 violations), not finished
+     - pin access 11, then about 50, 60 and 50 minutes for the first three iterations and 20 to 30 for each of the next three (50,251, 11,939, 10,550, 4,071, 2,842 and 2,455 violations), stopped after 247 minutes
 
 ``make ci`` from an empty work folder took 27 minutes (synthesis 5.5,
 floorplan 4.7, global placement 12.3, then ``--early`` beside the

@@ -18,8 +18,9 @@ filler and tap cells left out. The northeast notch is empty. Lanes 0 and
 **Status: not signed off.** One `make signoff` from an empty build
 folder (run R1, started on commit fb55063, its later stages' scripts
 committed by 6b2dbeb before it reached them) ran through global route in
-124 minutes and was still in detailed routing after five hours, with
-2,842 violations left after five iterations at six hours. It reached neither the
+124 minutes and was still in detailed routing after five hours. It was
+stopped at 6 hours 11 minutes with 2,455 violations left after six
+iterations. It reached neither the
 final layout nor the command's run (run record 14). The best routed
 layout is still E1l (run records, ECO and sign-off on E1l), on the RTL
 before the clock change: routed with no violation, drc, lvs, routing,
@@ -155,13 +156,13 @@ work=DIR` judges it.
   clock pins up to 100.9 ps at TT and six data pins over the slew limit.
   The five-hour aim (C9) is missed.
 - Detailed routing of the lane-fenced layout: 50,251, 11,939, 10,550,
-  4,071 and 2,842 violations after R1's first five iterations, 30 to 60
-  minutes each on 10 threads, against 30,462, 4,664, 3,494, 138 and 1 on
-  F1. Global
-  routing had no overflow and the same average use, so the cause is
-  local. Each lane sits at about 64% utilization in its box, with half
-  again F1's pin density there, against 46% for the block. No violation
-  map was made to show that the violations lie in the boxes.
+  4,071, 2,842 and 2,455 violations after R1's first six iterations, 20
+  to 60 minutes each on 10 threads, against 30,462, 4,664, 3,494, 138, 1
+  and 0 on F1. Global routing had no overflow and the same average use,
+  so the cause is local. Each lane sits at about 64% utilization in its
+  box, with half again F1's pin density there, against 46% for the
+  block. No violation map was made to show that the violations lie in
+  the boxes.
 - G4's order at global route (-14.6 ps) is in the flow from commit
   56cd7fa on, and has not been through detailed routing. G2's worst
   paths there started at the solver's pipeline tag, launched on the
