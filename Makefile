@@ -5,7 +5,9 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 # Threads of each flow step, pinned so that a run repeats exactly. A full
 # sign-off run takes 10 of the 15 cores through the flow; CI takes 8 (below).
+# The route stage runs alone, so it takes 14.
 NUM_CORES ?= 10
+ROUTE_CORES ?= 14
 
 WORK    := build/flow
 RESULTS := $(WORK)/results/asap7/wcg/base
@@ -81,7 +83,7 @@ cts: place
 route: cts
 	$(STAGE) route $(RESULTS)/5_route.odb $(STAMPS)/cts flow/route.mk flow/global_route_layers.tcl flow/port_buffers.tcl \
 	    flow/global_route_repair.tcl flow/cts_balance.tcl flow/detail_route_report.tcl flow/fill_report.tcl -- \
-	    $(ORFS_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database
 # Small repairs on the extracted layout, and only the nets that they change

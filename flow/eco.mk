@@ -9,11 +9,12 @@ export WCG_ECO_HOLD_MARGIN  = 5
 # Slew and capacitance margin of the design repair, in percent
 export WCG_ECO_SLEW_MARGIN  = 10
 
-# Setup repair swaps thresholds only, on the worst 10% of the failing
-# endpoints and in at most 200 iterations. On G2's global-route database,
-# with placement parasitics, 111 swaps took the worst slack from -44.8 ps
-# to 0.
-export WCG_ECO_SWAP_TNS_PERCENT = 10
+# Setup repair swaps thresholds only, on the worst endpoint alone (no share
+# of the others), in at most 200 iterations. On F1's routed layout the worst
+# endpoint's phase stalled at -50.7 ps after 139 iterations, about 7 s each,
+# while the phase over the worst 10% ran past the iteration cap and was
+# stopped after 40 minutes; the worst slack is what sign-off holds.
+export WCG_ECO_SWAP_TNS_PERCENT = 0
 export WCG_ECO_SWAP_ITERATIONS  = 200
 
 # Hold buffers, at most this share of the instances
