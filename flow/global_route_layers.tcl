@@ -14,16 +14,21 @@ check_placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Clock trunk rule
-# Tree nets that drive other tree cells get twice the width and spacing on
-# M4 to M7, so that the trunk's delay on the routed wires stays close to the
-# estimate it was balanced on. Leaf nets keep the default rule.
+# Tree nets that drive other tree cells get twice the spacing on M4 to M7,
+# which keeps their coupling, and so the trunk's delay on the routed wires,
+# close to the estimate it was balanced on. Leaf nets keep the default rule.
+# The width stays the layer's own: the technology's width tables allow on
+# M4 to M7 only 0.024 or 0.032 um and then steps of 0.096 or 0.128 um, so a
+# doubled width is not a legal wire there. With doubled widths, 2,393 of the
+# 2,455 markers left after R1's sixth detailed-route iteration were on
+# clock nets, 2,306 of them 'Rect Only' on M4 and M5.
 set tech [[ord::get_db] getTech]
 set tech_micron [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $tech_micron}]
+    lappend widths $name [expr {double([$layer getWidth]) / $tech_micron}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $tech_micron}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

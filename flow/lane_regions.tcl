@@ -190,16 +190,20 @@ set fmem0 [find_memory *u_fmem0*]
 # Places
 # Solver control, the rsqrt unit and the factor stream serve all three lanes,
 # so they sit where the arms meet, between the factor memories' pins and the
-# matrix memories' port channel, and spread east over the south arm. The
-# lanes take the rest of the west arm in three boxes: the middle one under
-# the port channel up to the factor memories' pin room, one in the southwest
-# up to 5 um above the matrix memories' lower edge, and one in the northwest
-# above it, up to pmem0. Boxes are 2.7 um apart, with a strip along the west
-# and south edges, and the middle box stops 5.5 um under the matrix
-# memories. R1's boxes, each about 78 um square, held the lanes at 63 to 64%
-# local utilization at global route and its detailed route did not converge
-# in four hours (R1 in the run table); these hold each lane at about 51 to 56% of
-# its box once the blockages are taken off.
+# matrix memories' port channel. The lanes take three boxes around that hub:
+# the middle one under the port channel up to the factor memories' pin room,
+# one in the southwest and one in the northwest beside pmem0. A band under
+# the matrix memories (15.5 um deep over the middle box, 8.5 um over the
+# southwest one), a 7 um channel between the two southern boxes and a strip
+# along the south edge and the southwest box's west edge are left for the
+# shared logic, the buffers and the port buffers. The southern boxes are
+# about 78 um square, which puts a lane at about two thirds of its area once
+# the blockages are taken off. The north box reaches the west strip, where
+# R1's global placement had left the 16 um beside it empty, and holds its
+# lane at about half. Boxes that took the whole west arm, with 2.7 um
+# between them and no band for the shared logic, sent global placement's
+# routability estimate to 3.9 (R1: 1.0) and its wire length up fourteen
+# times (R2, stopped in global placement).
 set core [$block getCoreArea]
 set site_width 54
 set row_height 270
@@ -209,15 +213,14 @@ proc snap {value step origin} {
 }
 
 set strip [expr {10 * $row_height}]
-set gap [expr {10 * $row_height}]
 set west [expr {[$core xMin] + $strip}]
 set south [expr {[$core yMin] + $strip / 2}]
-set split_west [expr {[$core xMin] + 73720}]
-set southwest_top [expr {[$pmem0 yMin] + 5000}]
+set split_west [expr {[$core xMin] + 72920}]
+set middle_west [expr {$split_west + 7000}]
 set places [dict create]
-dict set places middle [list [expr {$split_west + $gap}] $south [expr {[$fmem0 xMin] - 5700}] [expr {[$pmem0 yMin] - 5500}]]
-dict set places north [list $west [expr {$southwest_top + $gap}] [expr {[$pmem0 xMin] - 2500}] [$core yMax]]
-dict set places southwest [list $west $south $split_west $southwest_top]
+dict set places middle [list $middle_west $south [expr {[$fmem0 xMin] - 5700}] [expr {[$pmem0 yMin] - 15500}]]
+dict set places north [list $west [expr {[$pmem0 yMin] + 6500}] [expr {[$pmem0 xMin] - 6000}] [$core yMax]]
+dict set places southwest [list $west $south $split_west [expr {[$pmem0 yMin] - 8500}]]
 dict for {place box} $places {
     lassign $box x1 y1 x2 y2
     dict set places $place [list [snap $x1 $site_width [$core xMin]] [snap $y1 $row_height [$core yMin]] \
