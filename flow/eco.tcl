@@ -88,10 +88,13 @@ puts "ECO: $reverted swaps taken back for hold"
 write_timing_summary $reports/5_4_eco_swaps.txt
 
 # Buffers only for hold
-# The swaps need no routing. Hold misses need buffers, and only then is the
-# block legalized and routed again, which takes a whole detailed route at
-# this size. Slew and capacitance misses alone are reported and left, for
-# the same reason.
+# The swaps need no routing. Hold misses get buffers inside the open
+# incremental window, are legalized with every other cell locked, and only
+# the nets that they change are routed again; every other net keeps its
+# wires. Slew and capacitance misses alone are reported and left: the
+# design repair inside the window stopped on F1's routed database with
+# RSZ-0074 (a tree from global routes, on a net it had not touched), where
+# hold repair inside it ran.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
@@ -111,12 +114,6 @@ foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
 
-# Design and hold repair
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(WCG_ECO_SLEW_MARGIN) -cap_margin $::env(WCG_ECO_SLEW_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-write_timing_summary $reports/5_4_eco_design.txt
-
 # Hold in both modes, with scan_en free as at global route
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -128,22 +125,19 @@ unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 write_timing_summary $reports/5_4_eco_hold.txt
 
-# Legalize new and resized cells only
+# Legalize new cells only
 set held {}
 set new_count 0
-set resized_count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]} {
         incr new_count
-    } elseif {[dict get $before_insts $name] ne [[$inst getMaster] getName]} {
-        incr resized_count
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
 }
-puts "ECO: $new_count new and $resized_count resized cells"
+puts "ECO: $new_count new cells"
 if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -154,39 +148,45 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Route again on the kept guides
-# Nets whose pins changed, or whose cells were resized or moved, get new
-# guides from the incremental global router; every other net keeps its
-# guides, so it is routed along the same path again. Detailed routing then
-# starts from no signal wires. Kept on the unchanged nets, their wires ran
-# into 1,436,024 violations within the first iteration on F1 (run record
-# 12), as a copy of E1i had earlier.
+# Route the changed nets
+# Nets whose pins changed, or whose cells moved, get new guides from the
+# incremental global router and lose their wires; detailed routing then
+# adds theirs to the kept ones. Should it stop (DRT-1231, a pin without
+# access, can stop an ECO's route on nets that were not touched), every
+# signal wire is cleared and the block routed again on the kept guides,
+# which takes a whole detailed route.
 set after_pins [::wcg_eco_net_pins $block 1]
-set changed 0
+set changed {}
 dict for {name items} $after_pins {
     if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $items} {
-        incr changed
+        lappend changed $name
     }
 }
-puts "ECO: $changed nets changed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
 set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-puts "ECO: wires of $cleared nets cleared, guides kept"
+puts "ECO: [llength $changed] nets changed, wires of $cleared of them cleared"
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts "ECO: detailed route of the changed nets stopped: $message"
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "ECO: wires of $cleared nets cleared, guides kept"
+    detailed_route {*}$route_args
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas

@@ -195,15 +195,14 @@ set fmem0 [find_memory *u_fmem0*]
 # one in the southwest and one in the northwest beside pmem0. A band under
 # the matrix memories (15.5 um deep over the middle box, 8.5 um over the
 # southwest one), a 7 um channel between the two southern boxes and a strip
-# along the south edge and the southwest box's west edge are left for the
-# shared logic, the buffers and the port buffers. The southern boxes are
-# about 78 um square, which puts a lane at about two thirds of its area once
-# the blockages are taken off. The north box reaches the west strip, where
-# R1's global placement had left the 16 um beside it empty, and holds its
-# lane at about half. Boxes that took the whole west arm, with 2.7 um
-# between them and no band for the shared logic, sent global placement's
-# routability estimate to 3.9 (R1: 1.0) and its wire length up fourteen
-# times (R2, stopped in global placement).
+# along the west and south edges are left for the shared logic, the buffers
+# and the port buffers. Each box is about 78 um square, which puts a lane at
+# about two thirds of its area once the blockages are taken off. Larger
+# boxes failed in global placement: over the whole west arm, with 2.7 um
+# between them and no band, its routability estimate rose to 3.9 (R1: 1.0)
+# and its wire length fourteen times (R2, stopped), and with the north box
+# alone reaching the west strip (its lane at 52%) it stopped on divergence in
+# one region (GPL-0307, R3).
 set core [$block getCoreArea]
 set site_width 54
 set row_height 270
@@ -219,7 +218,8 @@ set split_west [expr {[$core xMin] + 72920}]
 set middle_west [expr {$split_west + 7000}]
 set places [dict create]
 dict set places middle [list $middle_west $south [expr {[$fmem0 xMin] - 5700}] [expr {[$pmem0 yMin] - 15500}]]
-dict set places north [list $west [expr {[$pmem0 yMin] + 6500}] [expr {[$pmem0 xMin] - 6000}] [$core yMax]]
+dict set places north [list [expr {[$pmem0 xMin] - 83100}] [expr {[$pmem0 yMin] + 6500}] \
+    [expr {[$pmem0 xMin] - 6000}] [$core yMax]]
 dict set places southwest [list $west $south $split_west [expr {[$pmem0 yMin] - 8500}]]
 dict for {place box} $places {
     lassign $box x1 y1 x2 y2
