@@ -1,0 +1,134 @@
+Run 15: R2 to R4, the cause of R1's slow detailed route and the release run
+==========================================================================
+
+R1 (run record 14) was stopped in detailed routing with 2,455 markers
+left. That record put the blame on the lane boxes' density, without a
+map of the markers. This record reads the marker report, tries larger
+boxes twice, and starts the release run R4.
+
+What R1's markers were
+----------------------
+
+The report that R1's router wrote after its sixth iteration was tallied
+by scripts/drc_markers.py (runs/excerpts/r1-drt-markers.txt):
+
+- 2,393 of the 2,455 markers touch a clock net, and 2,306 of them are
+  'Rect Only' on M4 (1,207 in all on that layer) and M5 (1,125).
+- Most lie in the three lane boxes, where the gated branches of the
+  tree run (the excerpt's map of 20 um tiles).
+
+Clock nets that drive other tree cells carried a trunk rule of twice the
+width and twice the spacing on M4 to M7 (1,239 of 2,348 clock nets). The
+technology's width tables (LEF58_WIDTHTABLE) allow on M4 and M5 only
+0.024 um and then 0.12, 0.216 um and up, and on M6 and M7 only 0.032 um
+and then 0.16 um and up. A wire of 0.048 or 0.064 um is therefore not a
+legal width on any of the four layers, and the router cannot clear those
+markers. F1, which routed in 73 minutes, had no such rule.
+
+The rule now doubles the spacing only and keeps each layer's own width
+(commit b4c0049, flow/global_route_layers.tcl). The lane boxes' density
+(63 to 64% at global route against 42 to 45% on F1) is still there, and
+still makes the first iteration's marker count higher than F1's.
+
+Larger lane boxes
+-----------------
+
+Two runs tried to lower that density before the trunk rule was found.
+Both failed in global placement and were stopped there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Boxes
+     - Global placement
+   * - R2 (06e2aef)
+     - Over the whole west arm, 2.7 um apart, with no band for the shared
+       logic; each lane at 51 to 55% of its box
+     - Routability estimate 3.85 against R1's 1.01, wire length
+       7.19e9 against 5.21e8 at the second timing-driven pass, and a
+       repair of 7,568 um2 in that pass; stopped by hand after 47 minutes
+   * - R3 (b4c0049)
+     - R1's boxes, with the north box reaching the west strip (its lane
+       at 52.5%, the others at 65 to 66%)
+     - Stopped on its own with GPL-0307 (divergence in one region) after
+       4 minutes of global placement
+
+So the boxes stay as in R1 (commit b9124b6), and the density remains a
+known weakness of the lane regions.
+
+The ECO on a routed layout
+--------------------------
+
+The ECO ran twice more on F1's routed database, on 4 threads, beside the
+runs above:
+
+- With the swaps on the worst endpoint only (no share of the other
+  endpoints), setup went from -161.0 to -40.2 ps (TNS -80.3 to -13.3 ns)
+  with 1,236 cells swapped, none back at its own size, and 4 swaps taken
+  back for hold. The whole stage, extraction included, reached its hold
+  step in 23 minutes, so the swap step is now bounded.
+- The hold step then stopped in the design repair with RSZ-0074 ("Failed
+  to build tree from global routes", on a net it had not touched) inside
+  the incremental window. The design repair was taken out of the hold
+  step.
+- A trial of the new hold step on the same database (hold repair inside
+  the incremental window, new cells legalized with every other cell
+  locked, then detailed routing of the changed nets only, every other
+  net's wires kept) ran to the end: 101 hold buffers (its cap was set to
+  0.05% of the cells for the trial, and reached), 264 nets changed, and
+  277, 10, 9 and 0 markers after four iterations. Pin access took 22
+  minutes and the routing 32, on 4 threads. F1's earlier attempt to keep
+  the unchanged nets' wires had met 1,436,024 markers in its first
+  iteration; which of its differences caused that was not worked out.
+
+R4, the release run
+-------------------
+
+R4 is one ``make signoff`` in an empty build folder, started at 06:26 on
+commit b9124b6 with 10 flow threads and 14 for the route stage.
+Nothing else ran in that folder. The ECO trials on F1's database (4
+threads) ran beside it until 07:03.
+
+Through the tree R4 repeated R1 exactly (the same tree report, line for
+line), since only comments of the lane-region script changed before
+global route. Global route then ran with the spacing-only trunk rule and
+G4's order of repairs:
+
+.. list-table:: End of global route, SS unless named
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R1 (old rule and order)
+     - G4 (R1's tree)
+     - R4
+   * - Setup, worst slack
+     - -69.9 ps
+     - -14.6 ps
+     - -8.3 ps
+   * - Setup, TNS
+     - -13.5 ns
+     - -0.40 ns
+     - -0.12 ns
+   * - Hold at SS / FF
+     - 23.7 / 9.1 ps
+     - 24.0 / 2.1 ps
+     - 24.4 / 2.9 ps
+   * - clk's registers, spread
+     - 54.8 ps
+     - 54.5 ps
+     - 60.0 ps (483.5 to 543.4 ps)
+   * - Global-route overflow, use
+     - 0, 23.2%
+     - 0
+     - 0, 23.18%
+
+The repairs at global route inserted 97 buffers for setup and 245 for
+hold, and swapped 1,063 cells to a faster threshold (39 more were sized
+up).
+
+Detailed routing, on 14 threads, met 36,129 markers after its first
+iteration (25 minutes, peak 18.6 GB), against 50,251 on R1 and 30,462 on
+F1.
