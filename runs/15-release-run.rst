@@ -125,9 +125,10 @@ G4's order of repairs:
      - 0
      - 0, 23.18%
 
-The repairs at global route inserted 97 buffers for setup and 245 for
-hold, and swapped 1,063 cells to a faster threshold (39 more were sized
-up).
+At global route the resizer's setup repair inserted 97 buffers and
+resized 1,102 cells (1,063 of them to a faster threshold, 39 to a larger
+size), hold repair inserted 245 buffers, and the threshold swaps then
+changed 382 more cells (the resizer's counts, 1,102 and then 1,484).
 
 Detailed routing, on 14 threads, met 36,129 markers after its first
 iteration (25 minutes, peak 18.6 GB), against 50,251 on R1 and 30,462 on
