@@ -133,7 +133,7 @@ record 12.
    * - C2
      - Balance judged on one extraction was lost when the block was routed again (E1l 54.8 to 81.2 ps, F1 -21.9 to -74.0 ps).
      - high
-     - Trunk nets under a non-default rule on M4 to M7, the balance judged again on global-route parasitics, and the ECO keeps every unchanged net's guides.
+     - Trunk nets under a non-default rule of twice the spacing on M4 to M7 (twice the width too until commit b4c0049: that width is not in the technology's width tables, and R1's last markers were nearly all 'Rect Only' on those nets), the balance judged again on global-route parasitics, and the ECO keeps every unchanged net's wires.
      - F1's tree at global route: 122.9 ps of spread without the rule, 76.3 ps with it and 55.5 ps after padding there. G2 at the end of global route: 54.8 ps with no padding needed (run record 12). Extracted spread not yet measured.
    * - C3
      - Reset copies on leaves at about 910 ps drove the test enables of gates clocked at 358 ps.
@@ -148,7 +148,7 @@ record 12.
    * - C5
      - The ECO took the wires off every net and routed the block again, so its repairs did not hold.
      - high
-     - The main repair runs on global-route parasitics, each edit routed incrementally. The ECO sizes and swaps, adds few buffers, and routes again along the kept guides.
+     - The main repair runs on global-route parasitics, each edit routed incrementally. The ECO swaps thresholds on the worst endpoint, which keeps every wire; only for hold misses does it add buffers, inside the incremental window, and route the changed nets alone, keeping every other net's wires.
      - F1 trials (run record 12): with unchanged wires kept, detailed routing met 1.4 million violations. The ECO now repairs setup by threshold swaps, which keep every footprint and wire, and routes again only for hold misses (run record 13). On G2's global-route result the swaps alone took setup from -69.9 to -13.2 ps with hold kept, and at global route the resizer's repair followed by swaps without a reroute ended at -14.6 ps (G4). On the routed layout see run record 14.
    * - C6
      - Scan-shift hold was not repaired in the flow.
@@ -178,5 +178,5 @@ record 12.
    * - C11
      - Six data pins over the slew limit at SS and clock pins up to 100.9 ps at TT.
      - medium
-     - Clock nets split at 60 ps at SS in the tree stage, trunk rule, and design repair again at global route and in the ECO on the extraction.
+     - Clock nets split at 60 ps at SS in the tree stage, trunk rule, and design repair again at global route. The ECO reports slew and capacitance misses and leaves them, since its design repair stopped inside the incremental window on F1 (RSZ-0074).
      - Clock-pin slew and electrical checks on the final layout, not yet run.
