@@ -133,3 +133,5 @@ changed 382 more cells (the resizer's counts, 1,102 and then 1,484).
 Detailed routing, on 14 threads, met 36,129 markers after its first
 iteration (25 minutes, peak 18.6 GB), against 50,251 on R1 and 30,462 on
 F1.
+The second iteration left 5,049 markers (35 minutes), against 11,939 on
+R1 and 4,664 on F1.
