@@ -15,33 +15,33 @@ The picture shows run E1l's final, routed layout (run records, ECO),
 filler and tap cells left out. The northeast notch is empty. Lanes 0 and
 2 each spread over both arms, which lengthens their wires.
 
-**Status: not signed off.** One `make signoff` from an empty build
-folder (run R1, started on commit fb55063, its later stages' scripts
-committed by 6b2dbeb before it reached them) ran through global route in
-124 minutes and was still in detailed routing after five hours. It was
-stopped at 6 hours 11 minutes with 2,455 violations left after six
-iterations. It reached neither the
-final layout nor the command's run (run record 14). The best routed
-layout is still E1l (run records, ECO and sign-off on E1l), on the RTL
-before the clock change: routed with no violation, drc, lvs, routing,
-grid, macros, parasitics and corners passing, setup -39.3 ps at SS, hold
--19.7 ps at FF, core skew 81.2 ps at SS against 80.
+**Status: not signed off.** The release run R4, one `make signoff` from
+an empty build folder on commit b9124b6 (run record 15), was still
+running when this was written. Through the clock tree it repeated R1
+exactly. It ended global route at -8.3 ps of setup at SS (TNS -0.12 ns)
+with hold met at every corner (24.4 ps at SS, 2.9 ps at FF) and clk's
+registers within 60.0 ps, 100 minutes after it started. Its detailed
+route, on 14 threads, left 36,129, 5,049 and 4,079 markers after its
+first three iterations, about F1's pace and well below R1's. R1's had
+not converged in four hours because the clock trunk rule doubled the
+width on M4 to M7, which the technology's width tables do not allow
+(2,393 of its last 2,455 markers were on clock nets); the rule now
+doubles the spacing only. The best layout that finished is still E1l
+(run records, ECO and sign-off on E1l), on the RTL before the clock
+change: routed with no violation, drc, lvs, routing, grid, macros,
+parasitics and corners passing, setup -39.3 ps at SS, hold -19.7 ps at
+FF, core skew 81.2 ps at SS against 80.
 
 The RTL changed after the freeze at 4b3ffc7, for the reason given in
 F1's path report: commit 391d011 puts at most two clock gates in series
 on any register, and gives the clock gates' test enables reset copies of
-their own. The back end followed (run records 11 and 12): the clk pin
+their own. The back end followed (run records 11 to 15): the clk pin
 and the root gate sit between the factor memories, the tree's trunk nets
-have a double-width rule, the repairs and a clock balance run on
-global-route parasitics, and each lane is fenced in its own box in
-global placement. On that flow R1 repeated G2 exactly: the tree's latest
-register at 526 ps at SS, and -69.9 ps of setup with hold met at the end
-of global route. Threshold swaps, which keep every footprint and wire,
-closed most of that gap (run record 13): after the resizer's repair and
-hold repair they end global route at -14.6 ps with hold met (G4), and
-the flow now runs them there. The ECO repairs setup by swaps alone and
-keeps the routing unless hold misses. Neither change has been through detailed routing yet, which at
-the lane regions' density is now the longest stage.
+have a double-spacing rule, the repairs, threshold swaps and a clock
+balance run on global-route parasitics, and each lane is fenced in its
+own box in global placement. The ECO on the routed layout swaps
+thresholds on the worst endpoint, which keeps every wire, and adds
+buffers only for hold, routing just the nets they change.
 
 Two sign-off items are held as faults of the command, each with a check
 of ours standing in: the mutant bar, whose seven survivors change no
@@ -64,7 +64,7 @@ the clock change.
 | Cells | 100,000 (planned size at three lanes) | 98,287 synthesized; 100,763 placed (G1), 102,711 placed with lane regions (G2) | run records 11 and 12 |
 | Core clock, setup at SS, placed | 1017.25 ps | -5.8 ps worst slack (G1), -5.7 ps (G2) | run records 11 and 12 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.7 ps; hold 21.2 ps at SS, -6.2 ps at FF, 51 hold buffers; latest register at 526 ps at SS (G1: -25.1 ps, 658 ps, 376 buffers; F1: -16.2 ps, 821 ps, 2,522 buffers) | G2, G1 |
-| Setup at global route, SS | no negative slack | -14.6 ps (TNS -0.40 ns) with the resizer's repair, hold repair and threshold swaps, hold 24.0 ps at SS and 2.1 ps at FF (G4); -69.9 ps with the flow before commit 56cd7fa, hold 23.7 and 9.1 ps, clk's registers within 54.8 ps (G2, and R1 to the picosecond) | G4, R1 (run records 13, 14) |
+| Setup at global route, SS | no negative slack | -8.3 ps (TNS -0.12 ns), hold 24.4 ps at SS and 2.9 ps at FF, clk's registers within 60.0 ps (R4); -14.6 ps with R1's tree and the double-width trunk rule (G4); -69.9 ps with the flow before commit 56cd7fa (G2, and R1 to the picosecond) | R4, G4, R1 (run records 13 to 15) |
 | Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -161.0 ps; hold -34.0 ps at SS, -46.5 ps at FF; 0 routing violations | F1 |
 | Setup and hold after the ECO's repairs, before routing | no negative slack | SS setup -55.7 ps (estimate); hold 10.5 ps at SS, -12.9 ps at FF (estimate, 16,466 hold buffers) | E1l |
 | Setup and hold after routing, func mode | no negative slack | SS setup -39.3 ps (557 endpoints); hold -6.2 ps at SS, -11.5 ps at TT, -19.7 ps at FF (174 endpoints) (miss) | sign-off on E1l |
@@ -123,8 +123,8 @@ Icarus Verilog 13, KLayout and Python 3.
 | `make ci` | The test command: the model's tests, sign-off's lock, design, bench, coverage and mutants groups beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on that database |
 | `make ci-place` | Synthesis, floorplan and global placement with scan stitching, each stage redone only when its inputs' content changed |
 | `make place` | The rest of placement: buffering, legalization and timing repair |
-| `make route` | The clock tree, then global routing with the clock balance and the design, setup and hold repairs, detailed routing and filler |
-| `make eco` | The ECO on the routed and extracted layout: threshold swaps for setup, which keep the routing; only if hold, slew or capacitance still miss, buffers and a new detailed route along the kept guides |
+| `make route` | The clock tree, then global routing with the clock balance, the design, setup and hold repairs and threshold swaps, detailed routing and filler |
+| `make eco` | The ECO on the routed and extracted layout: threshold swaps for setup on the worst endpoint, which keep the routing; only if hold still misses, hold buffers and a detailed route of the nets they change |
 | `make final` | Everything up to the ECO, then the final layout, its extraction and GDS |
 | `make views` | The hand-off views at SS, TT and FF, one session a corner, and each mode's constraints written flat, side by side |
 | `make check-models` | Each corner's Liberty model against the block's own timing on the final layout at that corner |
@@ -139,9 +139,10 @@ Icarus Verilog 13, KLayout and Python 3.
 
 On this machine `make ci` took 27 minutes from an empty folder, beside
 two flow runs (run table). `make signoff` from an empty folder has not
-finished yet: R1 took 124 minutes through global route on 10 threads and
-was still in detailed routing at five hours (run record 14). The views
-and the model check take about 3 and 6 minutes on E1l's layout.
+finished yet: R4 took 100 minutes through global route on 10 threads and
+about 25 to 35 minutes for each detailed-route iteration on 14 (run
+record 15). The views and the model check take about 3 and 6 minutes on
+E1l's layout.
 
 `bash .ci/run` installs what it needs and runs `make ci`. `make WORK=DIR`
 runs the flow in another work folder, and `signoff run signoff/wcg.toml -D
@@ -149,32 +150,28 @@ work=DIR` judges it.
 
 ## Open items
 
-- No whole `make signoff` from an empty build folder has finished. R1
-  was still in detailed routing after five hours (run record 14), so
-  every sign-off figure after routing is still E1l's, on the old RTL:
-  setup -39.3 ps at SS, hold -19.7 ps at FF, core skew 81.2 ps at SS,
-  clock pins up to 100.9 ps at TT and six data pins over the slew limit.
-  The five-hour aim (C9) is missed.
-- Detailed routing of the lane-fenced layout: 50,251, 11,939, 10,550,
-  4,071, 2,842 and 2,455 violations after R1's first six iterations, 20
-  to 60 minutes each on 10 threads, against 30,462, 4,664, 3,494, 138, 1
-  and 0 on F1. Global routing had no overflow and the same average use,
-  so the cause is local. Each lane sits at about 64% utilization in its
-  box, with half again F1's pin density there, against 46% for the
-  block. No violation map was made to show that the violations lie in
-  the boxes.
-- G4's order at global route (-14.6 ps) is in the flow from commit
-  56cd7fa on, and has not been through detailed routing. G2's worst
-  paths there started at the solver's pipeline tag, launched on the
-  engine gate's branch 83 ps after the lanes' store registers and driven
-  to lane 0 through a 170 ps BUFx3 stage. That fanout is what the swaps
-  work around, and it is still there.
-- The ECO of threshold swaps has run only on a global-route database
-  (run record 13), not on a routed one. Slew and capacitance misses
-  alone no longer lead to a new detailed route. They are reported and
-  left. A hold miss still clears every signal wire and routes the block
-  again, about two hours at this size, because keeping the unchanged
-  nets' wires met 1,436,024 violations on F1.
+- No whole `make signoff` from an empty build folder had finished when
+  this was written. R4 was in detailed routing after three and a half
+  hours (run record 15), so every sign-off figure after routing is still
+  E1l's, on the old RTL: setup -39.3 ps at SS, hold -19.7 ps at FF, core
+  skew 81.2 ps at SS, clock pins up to 100.9 ps at TT and six data pins
+  over the slew limit. The five-hour aim (C9) is missed by R1, and R4's
+  pace puts it past five hours too.
+- Lane boxes: each lane sits at about 64% utilization in its box, against
+  46% for the block, and the east of the south arm is nearly empty. Two
+  tries at larger boxes (R2 and R3) failed in global placement, one on a
+  routability estimate of 3.9 and one on divergence (GPL-0307). Moving the
+  shared logic east to give the lanes room is not tried.
+- G2's worst paths at global route started at the solver's pipeline tag,
+  launched on the engine gate's branch 83 ps after the lanes' store
+  registers and driven to lane 0 through a 170 ps BUFx3 stage. That
+  fanout is what the swaps work around, and it is still there.
+- The ECO's hold step (buffers inside the incremental window, then a
+  route of the changed nets alone) ran once, on F1's routed database
+  with 101 buffers, to 0 markers in four iterations. Should that route
+  stop, the ECO clears every signal wire and routes the block again,
+  about two hours at this size. Slew and capacitance misses alone are
+  reported and left.
 - Hand-off (issue 13): the views, the flat mode constraints and the
   model check are scripted and were tried on E1l's layout only (every
   checked arc within 1.2 ps, the FF model timed at SS failing all 18).
