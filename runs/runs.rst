@@ -340,6 +340,36 @@ without macros. A dash means the stage was not reached.
      - 2,455 after 6 iterations
      - 14,099 placed
      - 14-clean-signoff
+   * - R2
+     - 06e2aef
+     - make signoff from an empty folder with lane boxes over the whole west arm, stopped in global placement (routability estimate 3.85, wire length fourteen times R1's)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-release-run
+   * - R3
+     - b4c0049
+     - make signoff from an empty folder with the north box widened, stopped by global placement (GPL-0307)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-release-run
+   * - R4
+     - b9124b6
+     - make signoff from an empty folder, spacing-only trunk rule and G4's order; global route, then detailed routing
+     - -8.3 at global route
+     - -0.12
+     - 24.4 at SS, 2.9 at FF
+     - 0
+     - 36,129, 5,049, 4,079 after 3 iterations
+     - \-
+     - 15-release-run
 
 Stage times
 -----------
