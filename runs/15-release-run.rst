@@ -133,5 +133,9 @@ changed 382 more cells (the resizer's counts, 1,102 and then 1,484).
 Detailed routing, on 14 threads, met 36,129 markers after its first
 iteration (25 minutes, peak 18.6 GB), against 50,251 on R1 and 30,462 on
 F1.
-The second iteration left 5,049 markers (35 minutes), against 11,939 on
-R1 and 4,664 on F1.
+The next iterations left 5,049, 4,079, 132, 4 and 0 markers, against
+R1's 11,939, 10,550, 4,071, 2,842 and 2,455 and F1's 4,664, 3,494, 138, 1
+and 0. The route stage took 130 minutes in all (pin access 6, then about
+25, 35, 35 and 25 minutes for the first four iterations), with a peak of
+21.2 GB, and ended at 10:17 with no marker left
+(scripts/drc_markers.py on its report: 0).

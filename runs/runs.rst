@@ -362,12 +362,12 @@ without macros. A dash means the stage was not reached.
      - 15-release-run
    * - R4
      - b9124b6
-     - make signoff from an empty folder, spacing-only trunk rule and G4's order; global route, then detailed routing
+     - make signoff from an empty folder, spacing-only trunk rule and G4's order; routed with no marker in 130 minutes
      - -8.3 at global route
      - -0.12
      - 24.4 at SS, 2.9 at FF
      - 0
-     - 36,129, 5,049, 4,079 after 3 iterations
+     - 0 after 6 iterations (36,129, 5,049, 4,079, 132, 4, 0)
      - \-
      - 15-release-run
 
