@@ -139,3 +139,17 @@ and 0. The route stage took 130 minutes in all (pin access 6, then about
 25, 35, 35 and 25 minutes for the first four iterations), with a peak of
 21.2 GB, and ended at 10:17 with no marker left
 (scripts/drc_markers.py on its report: 0).
+
+ECO
+---
+
+On the extraction of the routed layout R4 started its ECO at -21.8 ps of
+setup at SS (70 endpoints, TNS -0.28 ns), with hold -0.1 ps at SS and
+-0.6 ps at FF (one endpoint each). Threshold swaps on the worst endpoint
+changed 419 cells, none back at its own size, and took setup to +5.8 ps;
+one swap was taken back for hold. With hold still at -0.6 ps (scan_en
+free), hold repair inserted 6 buffers, and hold went to 22.9 ps at SS
+and 5.1 ps at FF, with setup still +5.8 ps, on the routed layout's
+extraction with the new nets estimated from placement. No slew or
+capacitance miss was reported. Twelve nets changed; detailed routing of
+those nets, with every other net's wires kept, followed.
