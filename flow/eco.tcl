@@ -151,9 +151,11 @@ check_placement -verbose
 # Route the changed nets
 # Nets whose pins changed, or whose cells moved, get new guides from the
 # incremental global router and lose their wires; detailed routing then
-# adds theirs to the kept ones. Should it stop (DRT-1231, a pin without
-# access, can stop an ECO's route on nets that were not touched), every
-# signal wire is cleared and the block routed again on the kept guides,
+# adds theirs to the kept ones. Such a route can stop on a pin of a net
+# that was not touched (DRT-1231, a pin without an access point: R4 met it
+# on a scan enable pin); that net's wires are then cleared too and the
+# route runs again, at most three times. Only if it still stops is every
+# signal wire cleared and the block routed again on the kept guides,
 # which takes a whole detailed route.
 set after_pins [::wcg_eco_net_pins $block 1]
 set changed {}
@@ -175,8 +177,35 @@ puts "ECO: [llength $changed] nets changed, wires of $cleared of them cleared"
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        set routed 1
+        break
+    }
     puts "ECO: detailed route of the changed nets stopped: $message"
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        break
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        break
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        break
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: $pin had no access point, wires of [$net getName] cleared"
+}
+if {!$routed} {
     set cleared 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
