@@ -153,3 +153,19 @@ and 5.1 ps at FF, with setup still +5.8 ps, on the routed layout's
 extraction with the new nets estimated from placement. No slew or
 capacitance miss was reported. Twelve nets changed; detailed routing of
 those nets, with every other net's wires kept, followed.
+
+That route stopped seven minutes in with DRT-1231, "Pin
+u_corr_eval.frac4_q\[0\]/SE does not have access point", a scan enable
+pin on a net of 21 pins that the ECO had not touched. The ECO then fell
+back, as written, to clearing every signal wire (109,286 nets) and
+routing the whole block again, which would have taken over two hours. It
+was stopped at 10:44. The ECO now clears the wires of the net named in
+that message too and routes again, at most three times, before it falls
+back (commit c4867be).
+
+``make signoff`` was then started again in the same build folder on
+commit c4867be (R4b). Every stage from synthesis to route kept its
+database, since the content of its inputs had not changed, so R4b's
+results up to the routed layout are R4's, and a run from an empty folder
+on c4867be would give the same ones. The ECO and every later stage ran
+on c4867be.
