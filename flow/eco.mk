@@ -17,5 +17,13 @@ export WCG_ECO_SLEW_MARGIN  = 10
 export WCG_ECO_SWAP_TNS_PERCENT = 0
 export WCG_ECO_SWAP_ITERATIONS  = 200
 
-# Hold buffers, at most this share of the instances
+# Hold buffers on the routed layout are off. In R4b the route of the nets
+# that six hold buffers changed stopped on DRT-1231 (a pin of an untouched
+# net without an access point), and its second try in the same session,
+# with that net's wires cleared, met 1,432,584 markers at 30% of its first
+# iteration, as F1's earlier try had. A hold miss after the swaps is
+# reported and left, with the routing kept.
+export WCG_ECO_HOLD_BUFFERS = 0
+
+# Hold buffers, when on, at most this share of the instances
 export WCG_ECO_HOLD_BUFFER_PERCENT = 0.5

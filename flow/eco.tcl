@@ -102,9 +102,13 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts [format "ECO: hold %.1f ps with scan_en free, %d slew and %d capacitance misses" \
     $hold_slack $slew_misses $cap_misses]
-if {$hold_slack >= 0} {
+if {$hold_slack >= 0 || !$::env(WCG_ECO_HOLD_BUFFERS)} {
     global_route -end_incremental
-    puts "ECO: hold met, routing kept"
+    if {$hold_slack < 0} {
+        puts [format "ECO: hold missed by %.1f ps, left: hold buffers are off (WCG_ECO_HOLD_BUFFERS), routing kept" $hold_slack]
+    } else {
+        puts "ECO: hold met, routing kept"
+    }
     orfs_write_db $results/5_4_eco.odb
     return
 }
