@@ -169,3 +169,18 @@ database, since the content of its inputs had not changed, so R4b's
 results up to the routed layout are R4's, and a run from an empty folder
 on c4867be would give the same ones. The ECO and every later stage ran
 on c4867be.
+
+In R4b the ECO repeated R4's figures to the same swap and buffer counts.
+Its route of the changed nets stopped again on the same pin, and the
+second try, with net19349's wires cleared, passed that point but met
+1,432,584 markers at 30% of its first iteration, as F1's earlier try to
+keep the unchanged wires had (1,436,024). The trial on F1's database
+that reached 0 markers had no stop and no second try in its session.
+What makes the router count kept wires as markers was not found. R4b was
+stopped at 11:43.
+
+Hold buffers on the routed layout are now off (commit b112ddf,
+WCG_ECO_HOLD_BUFFERS = 0): after the swaps the ECO keeps the routing and
+reports a hold miss, here -0.6 ps at FF on one endpoint, which stays
+open. ``make signoff`` ran again in the same folder on b112ddf (R4c),
+once more keeping every stage through route.
