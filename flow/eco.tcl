@@ -110,8 +110,11 @@ if {$hold_slack >= 0 || !$::env(WCG_ECO_HOLD_BUFFERS)} {
         puts "ECO: hold met, routing kept"
     }
     orfs_write_db $results/5_4_eco.odb
-    return
-}
+} else {
+
+# Hold buffers and the route of the nets they change, inside this branch
+# to the end of the file, since the flow runs this script outside any
+# procedure, where return is an error.
 remove_fillers
 set before_pins [::wcg_eco_net_pins $block 1]
 foreach inst [$block getInsts] {
@@ -238,3 +241,4 @@ check_placement -verbose
 
 # The final stage extracts the result and reports its timing
 orfs_write_db $results/5_4_eco.odb
+}
