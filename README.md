@@ -9,11 +9,13 @@ which leave two per beat on a 64-bit stream. It is hardened as one flat
 ASAP7 macro, `wcg`, at 983.04 MHz, with five SRAM macros on an L-shaped
 outline whose northeast corner is left to the channel estimator's SRAMs.
 
-![Run E1l's final layout, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, macros grey](runs/final-e1l.png)
+![R4's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive in their dashed boxes, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r4.png)
 
-The picture shows run E1l's final, routed layout (run records, ECO),
-filler and tap cells left out. The northeast notch is empty. Lanes 0 and
-2 each spread over both arms, which lengthens their wires.
+The picture shows the release run R4's routed layout after its ECO
+(run record 15), filler and tap cells left out, drawn by
+scripts/unit_boxes.tcl and scripts/unit_picture.py. Each lane lies in one
+box. The northeast notch is empty, and so is most of the south arm east
+of the factor memories.
 
 **Status: not signed off.** The release run R4, one `make signoff` from
 an empty build folder on commit b9124b6 (run record 15), was still
