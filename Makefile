@@ -68,7 +68,7 @@ place: ci-place
 	$(STAGE) place $(RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/global-place flow/place.mk \
 	    flow/lane_regions.tcl flow/detail_place.tcl flow/place_repair.tcl -- \
 	    $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
-	cp $(RESULTS)/3_6_place_repair_timing.odb $(PLACED)
+	cmp -s $(RESULTS)/3_6_place_repair_timing.odb $(PLACED) || cp $(RESULTS)/3_6_place_repair_timing.odb $(PLACED)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
 # Clock tree

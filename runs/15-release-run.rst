@@ -184,3 +184,47 @@ WCG_ECO_HOLD_BUFFERS = 0): after the swaps the ECO keeps the routing and
 reports a hold miss, here -0.6 ps at FF on one endpoint, which stays
 open. ``make signoff`` ran again in the same folder on b112ddf (R4c),
 once more keeping every stage through route.
+
+R4d and the final layout
+------------------------
+
+R4c's ECO wrote its database and then stopped on a ``return`` outside a
+procedure, in the branch that keeps the routing, which no run had taken
+before. After that fix (commit 8093dcb) ``make signoff`` ran once more in
+the same folder (R4d, 11:59), again keeping every stage through route.
+Its ECO took 9 minutes (the same 419 swaps, one taken back, hold -0.6 ps
+at FF on the ECO's estimate, left) and the final stage 11 minutes.
+
+The flow's own report on the final layout's extraction
+(runs/excerpts/r4-final.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup, worst slack
+     - +10.6 ps, TNS 0
+     - +272.9 ps
+   * - Hold, worst slack
+     - +6.3 ps
+     - +1.7 ps
+
+So the hold miss that the ECO estimated (-0.6 ps at FF) does not appear
+on the final extraction. These are the flow's figures, not the command's.
+
+The views were written at SS, TT and FF, and both modes' constraints
+came out plain. The model check held each corner's nine arcs, rise and
+fall, to the layout within 1.7 ps (SS pclk to prdata[15]).
+
+The floorplan check of the layout checks failed with ORD-0054 reading
+3_place.odb, and the backend check after it in the same make call did
+not run. The views target, started beside the layout checks, walks the
+stage chain again, and the placement target's copy of 3_place.odb ran
+(12:19) while the check read it. The check, run by hand on the same
+database afterwards, was clean: every named lane cell in its box, 0
+cells off the rows, eight chains of 2,005 (six), 2,000 and 86 flops.
+The placement target now copies only when the content differs; the
+backend check was started by hand at 12:29.
