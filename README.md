@@ -17,22 +17,22 @@ scripts/unit_boxes.tcl and scripts/unit_picture.py. Each lane lies in one
 box. The northeast notch is empty, and so is most of the south arm east
 of the factor memories.
 
-**Status: not signed off.** The release run R4, one `make signoff` from
-an empty build folder on commit b9124b6 (run record 15), was still
-running when this was written. Through the clock tree it repeated R1
-exactly. It ended global route at -8.3 ps of setup at SS (TNS -0.12 ns)
-with hold met at every corner (24.4 ps at SS, 2.9 ps at FF) and clk's
-registers within 60.0 ps, 100 minutes after it started. Its detailed
-route, on 14 threads, left 36,129, 5,049 and 4,079 markers after its
-first three iterations, about F1's pace and well below R1's. R1's had
-not converged in four hours because the clock trunk rule doubled the
-width on M4 to M7, which the technology's width tables do not allow
-(2,393 of its last 2,455 markers were on clock nets); the rule now
-doubles the spacing only. The best layout that finished is still E1l
-(run records, ECO and sign-off on E1l), on the RTL before the clock
-change: routed with no violation, drc, lvs, routing, grid, macros,
-parasitics and corners passing, setup -39.3 ps at SS, hold -19.7 ps at
-FF, core skew 81.2 ps at SS against 80.
+**Status: not signed off.** The release run R4 is one `make signoff`
+from an empty build folder, started on commit b9124b6 (run record 15).
+Its ECO stopped three times on faults of its own scripts; after each fix
+`make signoff` ran again in the same folder, keeping every stage through
+route because their inputs' content had not changed, and the last of
+these (R4d, commit 8093dcb) reached the final layout at 12:19, 5 hours 53
+minutes after R4 started. On the flow's own extraction the final layout
+meets setup (+10.6 ps at SS) and hold (+6.3 ps at SS, +1.7 ps at FF),
+with each lane in its own box and no routing marker. The views at SS,
+TT and FF were written and the model check passed. The command's whole
+run, which takes about 90 minutes here, was started at 12:20 and had not
+finished when this was written, so no figure below is the command's
+unless its row says so. R1's detailed route had not converged in four
+hours because the clock trunk rule doubled the width on M4 to M7, which
+the technology's width tables do not allow; the rule now doubles the
+spacing only, and R4 routed to no marker in 130 minutes.
 
 The RTL changed after the freeze at 4b3ffc7, for the reason given in
 F1's path report: commit 391d011 puts at most two clock gates in series
@@ -55,8 +55,8 @@ same-named registers as unpaired, also with the flops' RTL names kept
 ## Targets
 
 Figures are from the commit named in each row's run; "open" means not
-measured yet. Rows on routed layouts are still E1l's, on the RTL before
-the clock change.
+measured yet. Rows marked E1l are from the last layout that went through
+the command's whole run, on the RTL before the clock change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,10 +67,10 @@ the clock change.
 | Core clock, setup at SS, placed | 1017.25 ps | -5.8 ps worst slack (G1), -5.7 ps (G2) | run records 11 and 12 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.7 ps; hold 21.2 ps at SS, -6.2 ps at FF, 51 hold buffers; latest register at 526 ps at SS (G1: -25.1 ps, 658 ps, 376 buffers; F1: -16.2 ps, 821 ps, 2,522 buffers) | G2, G1 |
 | Setup at global route, SS | no negative slack | -8.3 ps (TNS -0.12 ns), hold 24.4 ps at SS and 2.9 ps at FF, clk's registers within 60.0 ps (R4); -14.6 ps with R1's tree and the double-width trunk rule (G4); -69.9 ps with the flow before commit 56cd7fa (G2, and R1 to the picosecond) | R4, G4, R1 (run records 13 to 15) |
-| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -161.0 ps; hold -34.0 ps at SS, -46.5 ps at FF; 0 routing violations | F1 |
-| Setup and hold after the ECO's repairs, before routing | no negative slack | SS setup -55.7 ps (estimate); hold 10.5 ps at SS, -12.9 ps at FF (estimate, 16,466 hold buffers) | E1l |
-| Setup and hold after routing, func mode | no negative slack | SS setup -39.3 ps (557 endpoints); hold -6.2 ps at SS, -11.5 ps at TT, -19.7 ps at FF (174 endpoints) (miss) | sign-off on E1l |
-| Setup and hold after routing, shift mode | no negative slack | setup met; hold as in func (miss) | sign-off on E1l |
+| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -21.8 ps (70 endpoints, TNS -0.28 ns); hold -0.1 ps at SS, -0.6 ps at FF (one endpoint each); 0 routing markers | R4 (run record 15) |
+| Setup and hold after the ECO's threshold swaps | no negative slack | SS setup +5.8 ps after 419 swaps; hold -0.6 ps at FF on the ECO's estimate, left (hold buffers off), routing kept | R4d (run record 15) |
+| Setup and hold after routing, func mode | no negative slack | flow's own report on the final extraction: SS setup +10.6 ps, hold +6.3 ps at SS and +1.7 ps at FF; the command's figures open (its run unfinished) | R4d, commit 8093dcb |
+| Setup and hold after routing, shift mode | no negative slack | open: judged only by the command's run, unfinished | R4d |
 | Core skew | at most 80 ps | 81.2 ps at SS (miss), 67.6 ps at TT, 59.1 ps at FF on the extracted layout | scripts/check_clock.tcl on E1l's final layout |
 | Clock-pin slew at TT | at most 60 ps | 100.9 ps, 5 of 14,410 pins over (miss) | scripts/check_clock.tcl on E1l's final layout |
 | Idle power / full load | at most 15% | 6.9% (final netlist with its tree, extracted, bench activity) | scripts/power.py on E1l |
