@@ -134,7 +134,7 @@ record 12.
      - Balance judged on one extraction was lost when the block was routed again (E1l 54.8 to 81.2 ps, F1 -21.9 to -74.0 ps).
      - high
      - Trunk nets under a non-default rule of twice the spacing on M4 to M7 (twice the width too until commit b4c0049: that width is not in the technology's width tables, and R1's last markers were nearly all 'Rect Only' on those nets), the balance judged again on global-route parasitics, and the ECO keeps every unchanged net's wires.
-     - F1's tree at global route: 122.9 ps of spread without the rule, 76.3 ps with it and 55.5 ps after padding there. G2 at the end of global route: 54.8 ps with no padding needed (run record 12). Extracted spread not yet measured.
+     - F1's tree at global route: 122.9 ps of spread without the rule, 76.3 ps with it and 55.5 ps after padding there. G2 at the end of global route: 54.8 ps with no padding needed (run record 12); R4, with the spacing-only rule, 60.0 ps there (run record 15). Extracted spread: see the README's core skew row.
    * - C3
      - Reset copies on leaves at about 910 ps drove the test enables of gates clocked at 358 ps.
      - high
@@ -149,7 +149,7 @@ record 12.
      - The ECO took the wires off every net and routed the block again, so its repairs did not hold.
      - high
      - The main repair runs on global-route parasitics, each edit routed incrementally. The ECO swaps thresholds on the worst endpoint, which keeps every wire; only for hold misses does it add buffers, inside the incremental window, and route the changed nets alone, keeping every other net's wires.
-     - F1 trials (run record 12): with unchanged wires kept, detailed routing met 1.4 million violations. The ECO now repairs setup by threshold swaps, which keep every footprint and wire, and routes again only for hold misses (run record 13). On G2's global-route result the swaps alone took setup from -69.9 to -13.2 ps with hold kept, and at global route the resizer's repair followed by swaps without a reroute ended at -14.6 ps (G4). On the routed layout see run record 14.
+     - F1 trials (run record 12): with unchanged wires kept, detailed routing met 1.4 million violations. The ECO now repairs setup by threshold swaps, which keep every footprint and wire, and routes again only for hold misses (run record 13). On G2's global-route result the swaps alone took setup from -69.9 to -13.2 ps with hold kept, and at global route the resizer's repair followed by swaps without a reroute ended at -14.6 ps (G4). On R4's routed layout (run record 15) the swaps took setup from -21.8 to +5.8 ps with 419 cells and kept every wire; the hold buffers' route of the changed nets stopped on DRT-1231 and then met 1.4 million markers, so hold buffers on the routed layout are off and the final layout met hold on the flow's own extraction (+1.7 ps at FF).
    * - C6
      - Scan-shift hold was not repaired in the flow.
      - medium
@@ -169,7 +169,7 @@ record 12.
      - ``make signoff`` from an empty folder took about seven hours.
      - high
      - Thread counts pinned, the tree's setup repair bounded (5% of endpoints, 200 iterations), ECO stages reduced to one, views, the command's run and the own checks side by side, RTL checks beside the flow.
-     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that still had 2,455 violations after six iterations and four hours, where F1's took 73 minutes. The run was stopped at 6 hours 11 minutes, so the five hours are missed. The lanes sit at about 64% utilization in their boxes.
+     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that still had 2,455 violations after six iterations and four hours, where F1's took 73 minutes. The run was stopped at 6 hours 11 minutes; its markers were the trunk rule's illegal widths. R4 (run record 15) routed to no marker and reached the final layout 5 hours 53 minutes after it started, with three restarts of its ECO in the same folder, so the five hours are still missed and the command's run comes on top.
    * - C10
      - CI took 33 to 42 minutes against the aim of 20.
      - medium
