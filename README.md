@@ -63,7 +63,7 @@ the command's whole run, on the RTL before the clock change.
 | Function, bit-exact against the model | all beats | 10 of 10 bench runs pass | `make ci` groups, c998c07 (RTL 391d011) |
 | Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | bench workload, RTL 391d011 |
 | Column recurrence | at most 18 cycles | 16 cycles | solver unit bench, 4b3ffc7 |
-| Cells | 100,000 (planned size at three lanes) | 98,287 synthesized; 100,763 placed (G1), 102,711 placed with lane regions (G2) | run records 11 and 12 |
+| Cells | 100,000 (planned size at three lanes) | 98,287 synthesized; 102,711 placed with lane regions (G2, and R4); 110,760 in R4d's final layout, taps and clock tree included, fillers not | run records 11, 12 and 15; scripts/check_layout.tcl on R4d |
 | Core clock, setup at SS, placed | 1017.25 ps | -5.8 ps worst slack (G1), -5.7 ps (G2) | run records 11 and 12 |
 | Setup and hold after the clock tree | no negative slack | SS setup -16.7 ps; hold 21.2 ps at SS, -6.2 ps at FF, 51 hold buffers; latest register at 526 ps at SS (G1: -25.1 ps, 658 ps, 376 buffers; F1: -16.2 ps, 821 ps, 2,522 buffers) | G2, G1 |
 | Setup at global route, SS | no negative slack | -8.3 ps (TNS -0.12 ns), hold 24.4 ps at SS and 2.9 ps at FF, clk's registers within 60.0 ps (R4); -14.6 ps with R1's tree and the double-width trunk rule (G4); -69.9 ps with the flow before commit 56cd7fa (G2, and R1 to the picosecond) | R4, G4, R1 (run records 13 to 15) |
@@ -75,9 +75,9 @@ the command's whole run, on the RTL before the clock change.
 | Clock-pin slew at TT | at most 60 ps | 100.9 ps, 5 of 14,410 pins over (miss) | scripts/check_clock.tcl on E1l's final layout |
 | Idle power / full load | at most 15% | 6.9% (final netlist with its tree, extracted, bench activity) | scripts/power.py on E1l |
 | Partial load / full load | at most 40% | 28.2% (same) | scripts/power.py on E1l |
-| Flops behind clock gates | at least 90% | 98.2% | scripts/gated_flops.tcl on E1l |
-| SLVT share of cells | at most 32% | 11.8% at placement (G1), 11.6% (G2); 14.2% in E1l's final layout | G1, G2, E1l |
-| Utilization over the L | 52% in the final layout | 45.9% at placement (G1), 46.4% (G2); 51.5% in E1l's final layout | G1, G2, E1l, scripts/check_layout.tcl |
+| Flops behind clock gates | at least 90% | 98.2% (13,863 of 14,122; clk 98.8%, pclk none) | scripts/gated_flops.tcl on R4d's final layout |
+| SLVT share of cells | at most 32% | 14.5% (16,100 of 110,760 cells) in R4d's final layout; 11.6% at placement (G2) | scripts/check_layout.tcl on R4d, G2 |
+| Utilization over the L | 52% in the final layout | 49.3% in R4d's final layout (cells, taps and memories 19,633 um2 of 39,814 um2); 46.4% at placement | scripts/check_layout.tcl on R4d |
 | Static IR drop per rail | at most 3% | 1.08% (7.5 mV), static, supplies on the 14 M9 pin shapes of each rail | sign-off on E1l |
 | Line and branch coverage | at least 90% | 99.7% and 98.6% | `make ci` groups, c998c07 |
 | Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | `make ci` groups, c998c07; `make mutant-traces`, 4e3e633 |
