@@ -71,8 +71,8 @@ the command's whole run, on the RTL before the clock change.
 | Setup and hold after the ECO's threshold swaps | no negative slack | SS setup +5.8 ps after 419 swaps; hold -0.6 ps at FF on the ECO's estimate, left (hold buffers off), routing kept | R4d (run record 15) |
 | Setup and hold after routing, func mode | no negative slack | flow's own report on the final extraction: SS setup +10.6 ps, hold +6.3 ps at SS and +1.7 ps at FF; the command's figures open (its run unfinished) | R4d, commit 8093dcb |
 | Setup and hold after routing, shift mode | no negative slack | open: judged only by the command's run, unfinished | R4d |
-| Core skew | at most 80 ps | 81.2 ps at SS (miss), 67.6 ps at TT, 59.1 ps at FF on the extracted layout | scripts/check_clock.tcl on E1l's final layout |
-| Clock-pin slew at TT | at most 60 ps | 100.9 ps, 5 of 14,410 pins over (miss) | scripts/check_clock.tcl on E1l's final layout |
+| Core skew | at most 80 ps | 64.3 ps at SS, 56.6 ps at TT, 54.2 ps at FF (func, 14,033 registers of clk; insertion 436.0 to 500.4 ps at SS) on the extracted final layout | scripts/check_clock.tcl on R4d |
+| Clock-pin slew at TT | at most 60 ps | 49.3 ps, 0 of 14,418 pins over, both modes | scripts/check_clock.tcl on R4d |
 | Idle power / full load | at most 15% | 6.9% (final netlist with its tree, extracted, bench activity) | scripts/power.py on E1l |
 | Partial load / full load | at most 40% | 28.2% (same) | scripts/power.py on E1l |
 | Flops behind clock gates | at least 90% | 98.2% (13,863 of 14,122; clk 98.8%, pclk none) | scripts/gated_flops.tcl on R4d's final layout |
