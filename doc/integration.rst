@@ -138,13 +138,26 @@ on the extracted final layout in functional mode
      - SS
      - TT
      - FF
-   * - Insertion delay of clk
-     - 458.5 to 513.3 ps over the registers, global-route parasitics (run R1)
-     - open
-     - open
+   * - Insertion delay of clk, mean over the registers
+     - 467.8 ps (436.0 to 500.4 ps)
+     - 349.2 ps (326.5 to 383.1 ps)
+     - 282.0 ps (262.5 to 316.7 ps)
+   * - Core skew of clk
+     - 64.3 ps
+     - 56.6 ps
+     - 54.2 ps
+   * - Memories' clock pins
+     - 474.7 to 485.2 ps
+     - 357.0 to 368.4 ps
+     - 291.3 to 302.4 ps
+   * - Insertion delay of pclk
+     - 73.9 to 76.5 ps
+     - 53.9 to 56.3 ps
+     - 42.8 to 45.2 ps
 
-No final layout of the current RTL exists yet, so the extracted figures
-are open. They will come from the release run's layout checks.
+These are from the release run's final layout (R4d, run record 15),
+measured by the project's script beside the sign-off command's run. The
+command's own clock figures for this layout are not recorded.
 
 pclk needs no balancing against the top level's tree, because its budgets
 are half its period. Its arrival is carried in the models' arcs.
@@ -364,10 +377,10 @@ Known misses
 ------------
 
 The block is signed off only when the sign-off command passes as a whole.
-The items below were missed on the last routed layout (E1l, on the RTL
-before the clock change) or are held as faults of the command. The
-current RTL has not reached a final layout, and its figures so far come
-from global route.
+The release run's final layout (R4d) met the items below on the flow's
+own extraction and the project's scripts; the command's run on it did not
+finish, so none is the command's figure yet. Two items are held as faults
+of the command.
 
 .. list-table::
    :header-rows: 1
@@ -378,19 +391,19 @@ from global route.
      - Measured
    * - Setup, functional mode, SS
      - No negative slack
-     - -14.6 ps at global route (G4); -39.3 ps on E1l's final layout (old RTL)
-   * - Hold, both modes, worst of SS, TT and FF
+     - +10.6 ps (flow's report on the final extraction, R4d)
+   * - Hold, functional mode, SS and FF
      - No negative slack
-     - met at global route (G4, 2.1 ps at FF); -19.7 ps at FF on E1l's final layout
+     - +6.3 ps at SS, +1.7 ps at FF (same); shift mode and TT not measured outside the command
    * - Core skew of clk, worst corner
      - 80 ps
-     - 54.5 ps spread at global route (G4); 81.2 ps at SS on E1l's final layout
+     - 64.3 ps at SS (scripts/check_clock.tcl, R4d)
    * - Clock-pin slew at TT
      - 60 ps
-     - 100.9 ps on E1l's final layout; open on the current RTL
+     - 49.3 ps, none over (same)
    * - Data-pin slew at SS
      - 320 ps
-     - six pins over on E1l's final layout (354 ps); open on the current RTL
+     - no slew or capacitance miss in the ECO's report on the routed extraction (R4d); the command's electrical check not recorded
    * - Mutants caught
      - 26 of 30
      - 23 of 30, held as a fault of the command
