@@ -81,7 +81,7 @@ the command's whole run, on the RTL before the clock change.
 | Static IR drop per rail | at most 3% | 1.08% (7.5 mV), static, supplies on the 14 M9 pin shapes of each rail | sign-off on E1l |
 | Line and branch coverage | at least 90% | 99.7% and 98.6% | `make ci` groups, c998c07 |
 | Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | `make ci` groups, c998c07; `make mutant-traces`, 4e3e633 |
-| Final netlist against the RTL | equal | rtl check fails (held as a fault of the command), also on the renamed synthesized netlist of RTL 391d011; every output equal in every cycle of the ten runs after reset | sign-off on E1l; run record 10; `make netlist-traces` on E1l, 5b0cf12 |
+| Final netlist against the RTL | equal | `make netlist-traces` on R4d's final netlist: every output equal in every cycle of the ten runs after reset (10 of 10); the command's rtl check held as its fault on E1l and the renamed synthesized netlist of RTL 391d011, not recorded on R4d | R4d's layout checks; sign-off on E1l; run record 10 |
 
 ## RTL freeze
 
