@@ -152,13 +152,15 @@ work=DIR` judges it.
 
 ## Open items
 
-- No whole `make signoff` from an empty build folder had finished when
-  this was written. R4 was in detailed routing after three and a half
-  hours (run record 15), so every sign-off figure after routing is still
-  E1l's, on the old RTL: setup -39.3 ps at SS, hold -19.7 ps at FF, core
-  skew 81.2 ps at SS, clock pins up to 100.9 ps at TT and six data pins
-  over the slew limit. The five-hour aim (C9) is missed by R1, and R4's
-  pace puts it past five hours too.
+- The command's whole run on R4d's final layout started at 12:20 and was
+  not recorded, so the block has no sign-off verdict on the current RTL,
+  runs/signoff.csv holds no row for it, and `signoff run --release` was
+  not run. The pending rows for slack, clocks, electrical, clock_skew and
+  clock_slew still quote E1l; on R4d the project's own figures meet each
+  of those limits (README rows above).
+- C9, five hours: R4 reached the final layout 5 hours 53 minutes after it
+  started, with three restarts of its ECO, and the command's run of about
+  90 minutes comes on top. Detailed routing took 130 minutes of that.
 - Lane boxes: each lane sits at about 64% utilization in its box, against
   46% for the block, and the east of the south arm is nearly empty. Two
   tries at larger boxes (R2 and R3) failed in global placement, one on a
@@ -168,18 +170,20 @@ work=DIR` judges it.
   launched on the engine gate's branch 83 ps after the lanes' store
   registers and driven to lane 0 through a 170 ps BUFx3 stage. That
   fanout is what the swaps work around, and it is still there.
-- The ECO's hold step (buffers inside the incremental window, then a
-  route of the changed nets alone) ran once, on F1's routed database
-  with 101 buffers, to 0 markers in four iterations. Should that route
-  stop, the ECO clears every signal wire and routes the block again,
-  about two hours at this size. Slew and capacitance misses alone are
-  reported and left.
-- Hand-off (issue 13): the views, the flat mode constraints and the
-  model check are scripted and were tried on E1l's layout only (every
-  checked arc within 1.2 ps, the FF model timed at SS failing all 18).
-  The power report, the integration notes' measured figures, the release
-  run, `signoff run --release` and the release note wait for a final
-  layout of the current RTL.
+- Hold buffers on the routed layout are off. In R4b their route of the
+  changed nets stopped on DRT-1231 on a pin of a net it had not touched,
+  and the retry in the same session met 1,432,584 markers; the same step
+  had routed 101 buffers on F1's database to 0 markers. The cause is not
+  found. R4d's ECO estimated hold at -0.6 ps at FF and left it; the final
+  extraction shows +1.7 ps. A hold miss on a later layout would stay.
+- The views target walks the stage chain again beside the layout checks;
+  in R4d its copy of 3_place.odb raced the floorplan check, which failed
+  there (ORD-0054) and passed by hand. The copy is now made only when the
+  content differs, which no run has tried yet.
+- Hand-off (issue 13): on R4d the views at SS, TT and FF were written
+  and the model check passed (every checked arc within 1.7 ps); the
+  power report on that netlist is in doc/power.rst if it finished, and
+  the release note (doc/release.rst) says what was and was not run.
 - Each lane's enable now feeds about 81 leaf-gate enables through an AND
   gate, where it fed one gate before. The enable-to-gate checks are timed
   like any other path and have not been seen on a routed layout.
