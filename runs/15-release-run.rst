@@ -228,3 +228,36 @@ database afterwards, was clean: every named lane cell in its box, 0
 cells off the rows, eight chains of 2,005 (six), 2,000 and 86 flops.
 The placement target now copies only when the content differs; the
 backend check was started by hand at 12:29.
+
+The project's checks on the final layout, run beside the command's run
+(runs/excerpts/r4-clock-layout.txt; the clock and layout scripts by hand,
+since the run's backend check did not start):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, func mode
+     - SS
+     - TT
+     - FF
+   * - clk at its 14,033 registers
+     - 436.0 to 500.4 ps
+     - 326.5 to 383.1 ps
+     - 262.5 to 316.7 ps
+   * - Core skew (limit 80 ps)
+     - 64.3 ps
+     - 56.6 ps
+     - 54.2 ps
+   * - Clock-pin slew (limit 60 ps at TT)
+     - \-
+     - 49.3 ps, none over
+     - \-
+
+Against E1l's 81.2 ps of skew at SS and 100.9 ps of clock-pin slew, and
+the plan's 650 ps of insertion delay at SS, the shallow tree holds on
+the routed layout. The final layout has 110,760 cells, 14.5% of them
+SLVT, at 49.3% utilization over the L; 98.2% of the flops sit behind
+clock gates; and ``make netlist-traces`` found every output of the final
+netlist equal to the RTL's in every cycle of the ten runs after reset,
+with its broken copy failing as it must.

@@ -362,10 +362,10 @@ without macros. A dash means the stage was not reached.
      - 15-release-run
    * - R4
      - b9124b6
-     - make signoff from an empty folder, spacing-only trunk rule and G4's order; routed with no marker in 130 minutes
-     - -8.3 at global route
-     - -0.12
-     - 24.4 at SS, 2.9 at FF
+     - make signoff from an empty folder, spacing-only trunk rule and G4's order; routed with no marker in 130 minutes; ECO and final layout in R4d (8093dcb) in the same folder; the command's run unrecorded
+     - -8.3 at global route; +10.6 final (flow's report)
+     - 0 final
+     - 6.3 at SS, 1.7 at FF, final
      - 0
      - 0 after 6 iterations (36,129, 5,049, 4,079, 132, 4, 0)
      - \-
