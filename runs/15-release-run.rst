@@ -261,3 +261,5 @@ SLVT, at 49.3% utilization over the L; 98.2% of the flops sit behind
 clock gates; and ``make netlist-traces`` found every output of the final
 netlist equal to the RTL's in every cycle of the ten runs after reset,
 with its broken copy failing as it must.
+The scan flush of the layout checks shifted every one of the eight chains
+of the final layout with no wrong bit (SCAN PASS).
