@@ -65,6 +65,44 @@ Idle leakage reads higher than at full load (0.31 against 0.21 mW),
 because the timer's leakage depends on the pin states in the trace. We
 have not looked into it further.
 
+On the release run's final netlist (R4d, RTL 391d011, run record 15),
+with its clock tree and the flow's extracted parasitics
+(``scripts/power.py --clock-tree``, runs/excerpts/r4-power.txt), every
+pin was annotated and both targets are met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Load
+     - Standard cells (mW)
+     - Clock
+     - Leakage
+     - Against full load
+   * - Full
+     - 20.70
+     - 5.79
+     - 0.24
+     -
+   * - Partial
+     - 5.81
+     - 2.02
+     - 0.26
+     - 28.1%
+   * - Idle
+     - 1.34
+     - 0.69
+     - 0.35
+     - 6.5%
+
+Clock gating covers 98.2% of the flops of that netlist (13,863 of
+14,122; 98.8% on clk). The macros, left out of the ratios, draw 13.88,
+4.48 and 0.64 mW at full, partial and idle load from their typical-only
+models.
+
+The figures below are from E1l's final netlist, on the RTL before the
+clock change, kept for comparison.
+
 On E1l's final netlist, with its clock tree and the flow's extracted
 parasitics (``scripts/power.py --clock-tree``, run records, sign-off on
 E1l), every pin was annotated and both targets are met:

@@ -263,3 +263,8 @@ netlist equal to the RTL's in every cycle of the ten runs after reset,
 with its broken copy failing as it must.
 The scan flush of the layout checks shifted every one of the eight chains
 of the final layout with no wrong bit (SCAN PASS).
+The power report on the final netlist with its tree and extraction, at
+TT from the bench's activity (runs/excerpts/r4-power.txt): full load
+20.695 mW of standard cells, partial load 28.1% and idle 6.5% of it,
+against targets of 40% and 15%. It was run by hand beside the layout
+checks' own copy, which had not finished when this was written.

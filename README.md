@@ -73,8 +73,8 @@ the command's whole run, on the RTL before the clock change.
 | Setup and hold after routing, shift mode | no negative slack | open: judged only by the command's run, unfinished | R4d |
 | Core skew | at most 80 ps | 64.3 ps at SS, 56.6 ps at TT, 54.2 ps at FF (func, 14,033 registers of clk; insertion 436.0 to 500.4 ps at SS) on the extracted final layout | scripts/check_clock.tcl on R4d |
 | Clock-pin slew at TT | at most 60 ps | 49.3 ps, 0 of 14,418 pins over, both modes | scripts/check_clock.tcl on R4d |
-| Idle power / full load | at most 15% | 6.9% (final netlist with its tree, extracted, bench activity) | scripts/power.py on E1l |
-| Partial load / full load | at most 40% | 28.2% (same) | scripts/power.py on E1l |
+| Idle power / full load | at most 15% | 6.5% (1.337 of 20.695 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py on R4d |
+| Partial load / full load | at most 40% | 28.1% (5.809 of 20.695 mW, same) | scripts/power.py on R4d |
 | Flops behind clock gates | at least 90% | 98.2% (13,863 of 14,122; clk 98.8%, pclk none) | scripts/gated_flops.tcl on R4d's final layout |
 | SLVT share of cells | at most 32% | 14.5% (16,100 of 110,760 cells) in R4d's final layout; 11.6% at placement (G2) | scripts/check_layout.tcl on R4d, G2 |
 | Utilization over the L | 52% in the final layout | 49.3% in R4d's final layout (cells, taps and memories 19,633 um2 of 39,814 um2); 46.4% at placement | scripts/check_layout.tcl on R4d |
@@ -180,10 +180,11 @@ work=DIR` judges it.
   in R4d its copy of 3_place.odb raced the floorplan check, which failed
   there (ORD-0054) and passed by hand. The copy is now made only when the
   content differs, which no run has tried yet.
-- Hand-off (issue 13): on R4d the views at SS, TT and FF were written
-  and the model check passed (every checked arc within 1.7 ps); the
-  power report on that netlist is in doc/power.rst if it finished, and
-  the release note (doc/release.rst) says what was and was not run.
+- Hand-off (issue 13): on R4d the views at SS, TT and FF were written,
+  the model check passed (every checked arc within 1.7 ps) and the power
+  report met its targets (idle 6.5%, partial load 28.1%, 98.2% of flops
+  gated); the release note (doc/release.rst) says what was and was not
+  run. The static IR drop was judged only by the command, on E1l.
 - Each lane's enable now feeds about 81 leaf-gate enables through an AND
   gate, where it fed one gate before. The enable-to-gate checks are timed
   like any other path and have not been seen on a routed layout.
