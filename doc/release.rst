@@ -95,9 +95,13 @@ reason: a whole run of the command takes about 90 minutes here.
 On the final layout these were run and passed: the flow's own timing
 on the extraction (setup +10.6 ps at SS, hold +6.3 ps at SS and +1.7 ps
 at FF), the views at SS, TT and FF with both modes' constraints plain,
-the model check (every checked arc within 1.7 ps), and the floorplan
-check, by hand after its run inside R4d lost a race. The RTL checks
-beside the flow passed in R4.
+the model check (every checked arc within 1.7 ps), the floorplan check
+(by hand, after its run inside R4d lost a race), the clock check (core
+skew 64.3 ps at SS, clock-pin slew at most 49.3 ps at TT), the scan
+flush of all eight chains, ``make netlist-traces`` (ten of ten runs), the
+gated-flop share (98.2%) and the power report (idle 6.5% and partial
+load 28.1% of full load). The RTL checks beside the flow passed in R4
+and again in R4d.
 
 What remains open
 -----------------
