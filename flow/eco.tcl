@@ -246,20 +246,28 @@ proc faster_master {master} {
     }
     return ""
 }
-set slew_swaps 0
-for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+# The pins over the slew limit, in the order of the violator report; both
+# slew passes start from them.
+proc slew_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
-    set drivers {}
+    set pins {}
     foreach line [split $text "\n"] {
         if {![string match "*VIOLATED*" $line]} {
             continue
         }
         set pin_name [lindex [regexp -all -inline {\S+} $line] 0]
-        if {[catch {get_pins $pin_name} pin] || ![llength $pin]} {
-            continue
+        if {![catch {get_pins $pin_name} pin] && [llength $pin]} {
+            lappend pins $pin
         }
+    }
+    return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+    set drivers {}
+    foreach pin [slew_pins] {
         foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             dict set drivers [get_full_name $driver] 1
         }
@@ -293,18 +301,9 @@ for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] > 0} {incr rou
 # where they were not, or no fewer slew misses, is taken back whole. On
 # R7b the one such net (63 loads) was 2.3 ps over the 320 ps limit at FF.
 proc slew_nets {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
     set nets {}
-    foreach line [split $text "\n"] {
-        if {![string match "*VIOLATED*" $line]} {
-            continue
-        }
-        set pin_name [lindex [regexp -all -inline {\S+} $line] 0]
-        if {![catch {get_pins $pin_name} pin] && [llength $pin]} {
-            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
+    foreach pin [slew_pins] {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
     return [dict keys $nets]
 }

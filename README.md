@@ -182,11 +182,9 @@ work=DIR` judges it.
   command run and R6b's route stage; their reports are lost (run record
   16).
 - The hold ECO's loops and the tree and global-route hooks repeat a few
-  lines of hold-repair set-up (scan_en freed, its paths excepted), and the
-  ECO's two slew passes parse the slew report with the same nine lines
-  (`duplicates` found them after R7d had run on that code; folding them
-  into one procedure would change the ECO stage's key, so it waits for the
-  next run).
+  lines of hold-repair set-up (scan_en freed, its paths excepted). The
+  ECO's two slew passes, which parsed the slew report with the same nine
+  lines in R7d, share one procedure since 8fcb33e's successor.
 - `signoff run --release` was not run on R7d's layout.
 - The cell count is about twice the plan's estimate. The choice of three
   lanes and its cost are in the run records (lanes).
