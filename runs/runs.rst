@@ -470,6 +470,16 @@ without macros. A dash means the stage was not reached.
      - 0
      - 15,228 (the command's cell_area_um2)
      - 17-rtl-pairing-and-r7
+   * - R8
+     - f355d02
+     - make signoff from an empty folder, 3 h 25 min 53 s, the release run: SIGNOFF OPEN, 27 passed, mutants open; every flow log the same as R7d's; the README's figures
+     - -16.3 at global route; +5.95 (the command, worst of both modes and three corners)
+     - -0.35 at global route
+     - +0.635 (the command)
+     - 0
+     - 0 after 6 iterations, as R7
+     - 15,228 (the command's cell_area_um2)
+     - 18-release-run
 
 Stage times
 -----------
@@ -519,6 +529,15 @@ floorplan 2.2, global placement 3.6, placement repair 4.2, clock tree
 ECO 6.7 and final layout 5.9 minutes; the command's whole run 23 minutes
 beside the views and the project's checks; ``make signoff`` 2 hours 18
 minutes 44 seconds in all (run record 17).
+
+R8, the release run at f355d02 with the same thread counts and nothing
+else running after its first 23 minutes: synthesis 2.7, floorplan 2.8,
+global placement 4.5, placement repair 5.4, clock tree 19.4, route 106.7
+(global route with its repairs 31.3, detailed route 75.0), ECO 20.8 and
+final layout 8.6 minutes; the command's whole run 29 minutes, 35 with
+the views and the project's checks beside it; ``make signoff`` 3 hours
+25 minutes 53 seconds in all (run record 18). The work was R7's to the
+line, so the difference in time is the machine's.
 
 ``bash .ci/run`` in a clean clone of 2bf05a5 with an empty HOME passed
 in 12 minutes 56 seconds on the replaced machine, beside R7c and R7d.
