@@ -169,12 +169,12 @@ record 12.
      - ``make signoff`` from an empty folder took about seven hours.
      - high
      - Thread counts pinned, the tree's setup repair bounded (5% of endpoints, 200 iterations), ECO stages reduced to one, views, the command's run and the own checks side by side, RTL checks beside the flow.
-     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that still had 2,455 violations after six iterations and four hours, where F1's took 73 minutes. The run was stopped at 6 hours 11 minutes; its markers were the trunk rule's illegal widths. R4 (run record 15) routed to no marker and reached the final layout 5 hours 53 minutes after it started, with three restarts of its ECO in the same folder, so the five hours were still missed there. R7 (run record 17), one ``make signoff`` from an empty folder at commit 144ea63 on the replaced machine (15 cores, 47 GB), reached the final layout in 1 hour 56 minutes and ended, the command's run and the project's checks included, after 2 hours 18 minutes 44 seconds of wall-clock time: met on this machine. R6c, the same flow on the old synthesis, repeated R6's figures to the picosecond through global route, so a stage kept by its content key gives what a rerun would.
+     - R1, one ``make signoff`` from an empty folder (run record 14): through global route in 124 minutes, then a detailed route of the lane-fenced layout that still had 2,455 violations after six iterations and four hours, where F1's took 73 minutes. The run was stopped at 6 hours 11 minutes; its markers were the trunk rule's illegal widths. R4 (run record 15) routed to no marker and reached the final layout 5 hours 53 minutes after it started, with three restarts of its ECO in the same folder, so the five hours were still missed there. R7 (run record 17), one ``make signoff`` from an empty folder at commit 144ea63 on the replaced machine (15 cores, 47 GB), reached the final layout in 1 hour 56 minutes and ended, the command's run and the project's checks included, after 2 hours 18 minutes 44 seconds of wall-clock time: met on this machine. R6c, the same flow on the old synthesis, repeated R6's figures to the picosecond through global route, so a stage kept by its content key gives what a rerun would. R8 (run record 18), one ``make signoff`` from an empty folder at the release commit f355d02, ended after 3 hours 25 minutes 53 seconds with the same figures as R7d, its logs the same line for line; its stages ran 37 to 46% slower than R7's, with nothing else running, so the route stage took 106.7 minutes, over the 90-minute bound for one stage, while the whole run stayed within five hours.
    * - C10
      - CI took 33 to 42 minutes against the aim of 20.
      - medium
      - CI stops after global placement, and the signoff groups run beside the flow.
-     - ``make ci`` in an empty folder: 27 minutes beside two flow runs on the same cores (run table). On the replaced machine, ``bash .ci/run`` in a clean clone of 2bf05a5 with an empty HOME passed in 12 minutes 56 seconds, beside the runs R7c and R7d (run record 17).
+     - ``make ci`` in an empty folder: 27 minutes beside two flow runs on the same cores (run table). On the replaced machine, ``bash .ci/run`` in a clean clone of 2bf05a5 with an empty HOME passed in 12 minutes 56 seconds, beside the runs R7c and R7d (run record 17). On the release commit f355d02 it passed in 11 minutes 0 seconds with nothing else running (run record 18).
    * - C11
      - Six data pins over the slew limit at SS and clock pins up to 100.9 ps at TT.
      - medium

@@ -155,7 +155,7 @@ on the extracted final layout in functional mode
      - 65.9 to 70.7 ps
      - 53.0 to 58.2 ps
 
-These are from the release layout (R7d, run record 17), measured by the
+These are from the release layout (R8, run record 18), measured by the
 project's script beside the sign-off command's run, whose clocks check
 passed on the same layout.
 
@@ -377,7 +377,7 @@ Known misses
 ------------
 
 The block is signed off only when the sign-off command passes as a whole.
-On the release layout (R7d, commit 2bf05a5, run record 17) the command
+On the release layout (R8, commit f355d02, run record 18) the command
 passed every check but one, the mutant bar, which is held as a fault of
 the command. The items that have the least room:
 
@@ -396,7 +396,7 @@ the command. The items that have the least room:
      - the command's slack check passed; +0.6 ps at FF with scan_en free on the flow's extraction, on scan links from one flop's QN to the next flop's SI
    * - Core skew of clk, worst corner
      - 80 ps
-     - 61.8 ps at SS (scripts/check_clock.tcl, R7d)
+     - 61.8 ps at SS (scripts/check_clock.tcl, R8)
    * - Clock-pin slew at TT
      - 60 ps
      - 51.7 ps, none over (same)

@@ -65,10 +65,61 @@ Idle leakage reads higher than at full load (0.31 against 0.21 mW),
 because the timer's leakage depends on the pin states in the trace. We
 have not looked into it further.
 
-On the release run's final netlist (R4d, RTL 391d011, run record 15),
-with its clock tree and the flow's extracted parasitics
-(``scripts/power.py --clock-tree``, runs/excerpts/r4-power.txt), every
-pin was annotated and both targets are met:
+On the final netlist of the release run R8 (commit f355d02, run record
+18), with its clock tree and the flow's extracted parasitics, at TT,
+0.7 V, 25 C, standard cells only (``scripts/power.py --clock-tree``
+beside the command's run; excerpts, r8-power.txt), every pin was
+annotated and all three targets are met. The windows are the bench's:
+full load (back-to-back requests) 25,832 to 83,610 ns, partial load (one
+request per four set times) 25,829 to 88,314 ns, idle 36,678 to
+56,678 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Load
+     - Standard cells (mW)
+     - Sequential
+     - Combinational
+     - Clock
+     - Leakage
+     - Against full load
+   * - Full
+     - 21.153
+     - 6.007
+     - 8.979
+     - 6.166
+     - 0.241
+     -
+   * - Partial
+     - 5.962
+     - 1.728
+     - 2.084
+     - 2.150
+     - 0.255
+     - 28.2% (at most 40%)
+   * - Idle
+     - 1.384
+     - 0.363
+     - 0.281
+     - 0.740
+     - 0.344
+     - 6.5% (at most 15%)
+
+Clock gating covers 98.2% of the flops of that netlist (13,883 of
+14,142; 98.8% of the 14,053 on clk, none of the 89 on pclk), against at
+least 90% (scripts/gated_flops.tcl). The macros, left out of the ratios,
+draw 13.878, 4.480 and 0.644 mW at full, partial and idle load from
+their typical-only models, so those figures are estimates. The activity
+comes from a simulation without cell delays, so glitch power is not in
+them.
+
+On R4d's final netlist (RTL 391d011, run record 15), an earlier release
+candidate that was withdrawn, with its clock tree and the flow's
+extracted parasitics (``scripts/power.py --clock-tree``,
+runs/excerpts/r4-power.txt), every pin was annotated and both targets
+were met:
 
 .. list-table::
    :header-rows: 1

@@ -1,34 +1,31 @@
 Release 1.0
 ===========
 
-Release 1.0 of Meadowfoam-WCG is commit 2bf05a5, with the records and
+Release 1.0 of Meadowfoam-WCG is commit f355d02, with the records and
 documents of the commits after it. It is not signed off: the sign-off
-command's verdict on its layout is SIGNOFF OPEN (27 checks passed, none failed, the mutant bar open on its 'tool:' row), and only SIGNOFF PASS is
-signed off.
+command's verdict on its layout is SIGNOFF OPEN (27 checks passed, none
+failed, the mutant bar open on its 'tool:' row), and only SIGNOFF PASS
+is signed off.
 
-An earlier version of this note named commit 8093dcb (run R4d) as
-release 1.0. That is withdrawn: the command's run on R4d's final layout
-(R4e, run record 16) found 959 nets without their wires, which the ECO of
-that time had lost by writing its database after an extraction and an
-incremental global route.
+Two earlier versions of this note named other commits. 8093dcb (run
+R4d) is withdrawn: the command's run on R4d's final layout (R4e, run
+record 16) found 959 nets without their wires, which the ECO of that
+time had lost by writing its database after an extraction and an
+incremental global route. 2bf05a5 (run R7d) was a candidate only: its
+layout rested on R7's stages through routing, kept by content key in a
+copied build folder, and no run from an empty folder was made on it.
 
 The release run
 ---------------
 
-R7 was one ``make signoff`` from an empty build folder at commit 144ea63
+R8 was one ``make signoff`` from an empty build folder at commit f355d02
 on this machine (15 cores, 47 GB), with the Makefile's thread counts,
-started at 17:37:03 and ended after 2 hours 18 minutes 44 seconds
-(run record 17). The command failed it on hold, by 12.0 ps at SS on scan
-paths, and on 10 pins 2.3 ps over the slew limit. Commits a071758 and
-2bf05a5 changed the ECO alone among the stage inputs (and two of the
-project's own checks), so R7d ran ``make signoff`` at 2bf05a5 in a fresh
-copy of R7's build folder: synthesis, floorplan, placement, the clock
-tree and routing were kept by their content keys (the stage tool printed
-"inputs unchanged" for each), and the ECO, the final layout, the views,
-the command's whole run and the project's checks ran again. A run of
-2bf05a5 from an empty folder was not made; R6c, a repeat of R6 on
-another machine, matched it to the picosecond through global route,
-which is the ground for taking R7d's layout as what such a run gives.
+started at 22:56:44 on 2026-12-27 and ended after 3 hours 25 minutes 53
+seconds with exit status 0 (run record 18). Between 2bf05a5 and f355d02
+only the ECO's slew-report parsing (folded into one procedure; trial T1
+gave the same 397 swaps) and documents changed. R8's flow logs read the
+same as R7d's line for line once time, memory and path lines are left
+out, so its figures are R7d's to the digit.
 
 .. list-table::
    :header-rows: 1
@@ -38,32 +35,32 @@ which is the ground for taking R7d's layout as what such a run gives.
      - Minutes
      - Run
    * - Synthesis (the RTL checks ran beside the flow)
-     - 1.8
-     - R7
+     - 2.7
+     - R8
    * - Floorplan
-     - 2.2
-     - R7
+     - 2.8
+     - R8
    * - Global placement and scan stitching
-     - 3.6
-     - R7
+     - 4.5
+     - R8
    * - Placement repair
-     - 4.2
-     - R7
+     - 5.4
+     - R8
    * - Clock tree, balance and repair
-     - 13.3
-     - R7
-   * - Global route with its repairs, swaps and balance; pin access, detailed route, filler
-     - 78.0
-     - R7
+     - 19.4
+     - R8
+   * - Global route with its repairs, swaps and balance (31.3); pin access, detailed route (75.0), filler
+     - 106.7
+     - R8
    * - ECO on the routed layout
-     - 24.2 (beside R7c's command run)
-     - R7d
+     - 20.8
+     - R8
    * - Final layout, extraction and GDS
-     - 7.6
-     - R7d
-   * - The command's whole run, beside the views, the model check and the layout checks
-     - 29
-     - R7d
+     - 8.6
+     - R8
+   * - The command's whole run (29), beside the views, the model check and the layout checks
+     - 35.0
+     - R8
 
 What 1.0 contains
 -----------------
@@ -92,17 +89,36 @@ What 1.0 contains
 What was run on it
 ------------------
 
-On R7d's final layout the command ran whole with ``--record``
-(runs/signoff.csv, excerpts r7d-signoff.txt): SIGNOFF OPEN, 27 checks passed and none failed; mutants open at 23 of 30 on the 'tool:' row (worst setup +5.95 ps, worst hold +0.635 ps, both modes and three corners). Beside it,
-and passing: the views at SS, TT and FF and the model check, the
-floorplan check with its two negative tests, the clock check in both
-modes at three corners, the layout and routing checks, ``make
+On R8's final layout the command ran whole with ``--record``
+(runs/signoff.csv, unchanged from R7d's figures; excerpts,
+r8-signoff.txt): SIGNOFF OPEN, 27 checks passed and none failed; mutants
+open at 23 of 30 on the 'tool:' row; worst setup +5.95 ps and worst hold
++0.635 ps over both modes and three corners. Beside it, and passing:
+``make views`` at SS, TT and FF and the model check (every checked arc
+within its limit, and the check failing on another corner's model as it
+must), the floorplan check with its two negative tests, the clock check
+in both modes at three corners, the layout and routing checks, ``make
 netlist-traces`` (ten of ten runs), the scan flush of all eight chains,
-the gated-flop share and the power report; and beside the flow, the
-four-state reset check and the mutant traces.
+the gated-flop share (98.2%) and the power report (idle 6.5%, partial
+load 28.2% of full load; excerpts, r8-power.txt); and beside the flow,
+the four-state reset check and the mutant traces.
 
-``signoff run --release`` was not run on this layout: the session ended
-its runs here, and it would fail on the open mutant bar in any case.
+After it, ``signoff run signoff/wcg.toml --release`` ran once on the same
+layout with its own output folder, from 02:23:02 to 02:47:46 on
+2026-12-28 (excerpts, r8-release.txt). Its verdict is SIGNOFF FAIL: 28
+checks passed, the record check compared the run's figures with
+runs/signoff.csv and passed 22 of 22, and it names one failure, the
+mutant bar (23 of 30 caught against 26), which the release bars do not
+let stand on the pending list. Release 1.0 therefore goes out not
+signed off, with that one item open.
+
+CI, ``bash .ci/run`` in a fresh clone of f355d02 with an empty HOME and
+nothing else running, passed in 11 minutes 0 seconds on 2026-12-28
+(02:48:17 to 02:59:17): the model's tests, the lock, design, bench and
+coverage groups and the mutants group (open on its row, as above), the
+flow through global placement with scan stitching, ``signoff run
+--early`` on that database (placement, exceptions, constrained and sdc
+passed) and the floorplan and scan check with its negative tests.
 
 What remains open
 -----------------

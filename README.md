@@ -9,26 +9,25 @@ which leave two per beat on a 64-bit stream. It is hardened as one flat
 ASAP7 macro, `wcg`, at 983.04 MHz, with five SRAM macros on an L-shaped
 outline whose northeast corner is left to the channel estimator's SRAMs.
 
-![R7d's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r7d.png)
+![R8's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r8.png)
 
-The picture shows run R7d's final layout (run record 17), filler and tap
+The picture shows the final layout of the release run R8 (run record 18), filler and tap
 cells left out, drawn by scripts/unit_boxes.tcl and
 scripts/unit_picture.py. Each lane lies in one piece in its region. The
 northeast notch is empty, and so is most of the south arm east of the
 factor memories.
 
-**Status: not signed off (SIGNOFF OPEN).** The figures below are from R7d, `make signoff` at
-commit 2bf05a5 (run record 17). R7d ran in a copy of the build folder of
-R7, which was one `make signoff` from an empty build folder at commit
-144ea63; R7d kept R7's synthesis, floorplan, placement, clock tree and
-routing by their content keys (the stage tool printed "inputs
-unchanged" for each) and ran the ECO, the final layout, the views, the
-command's whole run and the project's checks again. Between the two
-commits only the ECO, two of the project's checks, the pending list and documents changed. R7 itself
-took 2 hours 18 minutes 44 seconds from an empty folder, and the
-command failed it on hold (-12.0 ps at SS on scan paths) and on 10 pins
-2.3 ps over the slew limit; the ECO of a071758 and 2bf05a5 mends both
-with threshold swaps that keep every wire. On R7d's final layout the command gave SIGNOFF OPEN: 27 checks passed, none failed, and the mutant bar is open on its 'tool:' row; only SIGNOFF PASS is signed off.
+**Status: not signed off (SIGNOFF OPEN).** The figures below are from R8,
+one `make signoff` from an empty build folder at commit f355d02, the
+release 1.0 commit (run record 18). It took 3 hours 25 minutes 53
+seconds on this machine. On its final layout the command gave SIGNOFF
+OPEN: 27 checks passed, none failed, and the mutant bar is open on its
+'tool:' row; only SIGNOFF PASS is signed off. `signoff run --release`
+on the same layout afterwards gave SIGNOFF FAIL: 28 checks passed, the
+figures matched runs/signoff.csv (record, 22 of 22), and the mutant bar
+failed, since a release allows no open item. R8 repeats R7d's
+layout to the digit: every flow log reads the same once time and memory
+lines are left out, and the ECO made the same 397 swaps.
 
 The command's rtl check passes on the final netlist. It had failed on
 every earlier layout, and the pending row called that the command's
@@ -42,32 +41,32 @@ with every known miss.
 
 ## Targets
 
-Figures are from R7d (commit 2bf05a5, its routed layout being R7's, from
-an empty folder at 144ea63) unless the row names another run.
+Figures are from R8 (commit f355d02, from an empty build folder) unless
+the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | all beats | the command's bench group: 14 of 14 items | R7d |
-| Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | the command's bench figure, R7d |
+| Function, bit-exact against the model | all beats | the command's bench group: 14 of 14 items | R8 |
+| Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | the command's bench figure, R8 |
 | Column recurrence | at most 18 cycles | 16 cycles | solver unit bench, 4b3ffc7 |
-| Cells | 100,000 (planned size at three lanes) | 98,399 synthesized (the command's synth_cells); 110,307 in the final layout, taps and clock tree included, fillers not | R7d; scripts/check_layout.tcl |
-| Setup and hold after the clock tree | no negative slack | SS setup -16.8 ps (TNS -0.51 ns); hold +15.4 ps at SS, +7.1 ps at FF | R7, flow's summary |
-| Setup at global route, SS | no negative slack | -16.3 ps (TNS -0.35 ns), hold -4.0 ps at FF, after the clock balance took clk's spread from 83.7 to 54.8 ps; +2.3 ps and +6.7 ps before it | R7 |
-| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -15.1 ps (TNS -0.08 ns); hold -12.0 ps at SS, -9.3 ps at FF with scan_en free; 0 routing markers | R7 |
-| Setup and hold after routing, both modes, three corners | no negative slack | the command's slack check: 42 of 42 items; worst setup +5.95 ps and worst hold +0.635 ps over both modes and three corners (runs/signoff.csv) | R7d |
-| Core skew | at most 80 ps | 61.8 ps at SS, 49.0 ps at TT, 46.5 ps at FF (func, 14,053 registers of clk; insertion 514.1 to 575.9 ps at SS); the command's clocks check: 16 of 16 items | scripts/check_clock.tcl, R7d |
-| Clock-pin slew at TT | at most 60 ps | 51.7 ps, 0 of 14,438 pins over 60 ps, both modes | scripts/check_clock.tcl, R7d |
-| Data-pin slew | at most 320 ps | the command's electrical check: 13 of 13 items (net15910 was 2.3 ps over at FF in R7 and R7b, before 30 of its loads went to LVT) | the command's electrical check, R7d |
-| Idle power / full load | at most 15% | 6.5% (1.384 of 21.153 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py, R7d |
-| Partial load / full load | at most 40% | 28.2% (5.962 of 21.153 mW, same) | scripts/power.py, R7d |
-| Flops behind clock gates | at least 90% | 98.2% (scripts/gated_flops.tcl: PASS) | scripts/gated_flops.tcl, R7d |
-| SLVT share of cells | at most 32% | 14.4% (15,888 of 110,307 cells) | scripts/check_layout.tcl, R7d |
-| Utilization over the L | 52% in the final layout | 49.2% (cells, taps and memories 19,589 um2 of 39,814 um2) | scripts/check_layout.tcl, R7d |
-| Static IR drop per rail | at most 3% | the command's ir check: 2 of 2 items | R7d |
-| Line and branch coverage | at least 90% | the command's coverage check: 3 of 3 items; 99.7% and 98.6% in `make ci` at c998c07 | R7d; c998c07 |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | the command's mutants check, R7d; `make mutant-traces` in R7d's RTL checks |
-| Final netlist against the RTL | equal | the command's rtl check: 7 of 7 items, 9 of 43,220 compare points resting on random cycles; `make netlist-traces`: 10 of 10 runs | R7d |
-| `make signoff` from an empty folder | about five hours | 2 h 18 min 44 s (R7, 144ea63, final layout after 1 h 56 min) | R7 |
+| Cells | 100,000 (planned size at three lanes) | 98,399 synthesized (the command's synth_cells); 110,307 in the final layout, taps and clock tree included, fillers not | R8; scripts/check_layout.tcl |
+| Setup and hold after the clock tree | no negative slack | SS setup -16.8 ps (TNS -0.51 ns); hold +15.4 ps at SS, +7.1 ps at FF | R8, flow's summary (same as R7) |
+| Setup at global route, SS | no negative slack | -16.3 ps (TNS -0.35 ns), hold -4.0 ps at FF, after the clock balance took clk's spread from 83.7 to 54.8 ps; +2.3 ps and +6.7 ps before it | R8 (same as R7) |
+| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -15.1 ps (TNS -0.08 ns); hold -12.0 ps at SS, -9.3 ps at FF with scan_en free; 0 routing markers | R8 (same as R7) |
+| Setup and hold after routing, both modes, three corners | no negative slack | the command's slack check: 42 of 42 items; worst setup +5.95 ps and worst hold +0.635 ps over both modes and three corners (runs/signoff.csv) | R8 |
+| Core skew | at most 80 ps | 61.8 ps at SS, 49.0 ps at TT, 46.5 ps at FF (func, 14,053 registers of clk; insertion 514.1 to 575.9 ps at SS); the command's clocks check: 16 of 16 items | scripts/check_clock.tcl, R8 |
+| Clock-pin slew at TT | at most 60 ps | 51.7 ps, 0 of 14,438 pins over 60 ps, both modes | scripts/check_clock.tcl, R8 |
+| Data-pin slew | at most 320 ps | the command's electrical check: 13 of 13 items (net15910 was 2.3 ps over at FF in R7 and R7b, before 30 of its loads went to LVT) | the command's electrical check, R8 |
+| Idle power / full load | at most 15% | 6.5% (1.384 of 21.153 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py, R8 |
+| Partial load / full load | at most 40% | 28.2% (5.962 of 21.153 mW, same) | scripts/power.py, R8 |
+| Flops behind clock gates | at least 90% | 98.2% (scripts/gated_flops.tcl: PASS) | scripts/gated_flops.tcl, R8 |
+| SLVT share of cells | at most 32% | 14.4% (15,888 of 110,307 cells) | scripts/check_layout.tcl, R8 |
+| Utilization over the L | 52% in the final layout | 49.2% (cells, taps and memories 19,589 um2 of 39,814 um2) | scripts/check_layout.tcl, R8 |
+| Static IR drop per rail | at most 3% | the command's ir check: 2 of 2 items | R8 |
+| Line and branch coverage | at least 90% | the command's coverage check: 3 of 3 items; 99.7% and 98.6% in `make ci` at c998c07 | R8; c998c07 |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | the command's mutants check, R8; `make mutant-traces` in R8's RTL checks |
+| Final netlist against the RTL | equal | the command's rtl check: 7 of 7 items, 9 of 43,220 compare points resting on random cycles; `make netlist-traces`: 10 of 10 runs | R8 |
+| `make signoff` from an empty folder | about five hours | 3 h 25 min 53 s (R8, f355d02, final layout after 2 h 51 min; R7 at 144ea63 did the same work in 2 h 18 min 44 s) | R8 |
 
 ## RTL freeze
 
@@ -124,11 +123,17 @@ Icarus Verilog 13, KLayout and Python 3.
 | `bash tests/scan/run.sh DB` | Scan shift through every chain of a stitched database |
 | `make mutant-traces` | The surviving mutants against the unmutated RTL, every output in every cycle of the ten runs |
 | `make netlist-traces` | The final netlist against the RTL, every output in every cycle of the ten runs after reset |
+| `python3 scripts/signoff_excerpt.py LOG HEADER` | Cuts the sign-off command's verdict lines out of a run's log for runs/excerpts/; fails on a log without a verdict |
 
-On this machine (15 cores, 47 GB) a clean CI run took 12 minutes 56
-seconds beside two flow runs, and `make signoff` from an empty folder 2
-hours 18 minutes 44 seconds, the command's run of about 23 minutes and
-the project's checks included (R7, run record 17).
+On this machine (15 cores, 47 GB) a clean CI run (`bash .ci/run` in a fresh clone of f355d02, empty
+HOME, nothing else running) took 11 minutes 0 seconds, and
+`make signoff` from an empty folder 3 hours 25 minutes 53 seconds (R8,
+run record 18: the final layout after 2 hours 51 minutes, then the
+command's run of 29 minutes beside `make views`, the model check and the
+project's checks, 35 minutes in all). R7 did the same work in 2 hours 18
+minutes 44 seconds on the same machine a session earlier (run record
+17); the stages ran 37 to 46% slower in R8 with nothing else running,
+for a cause outside the project that was not found.
 
 `bash .ci/run` installs what it needs and runs `make ci`. `make WORK=DIR`
 runs the flow in another work folder, and `signoff run signoff/wcg.toml -D
@@ -136,15 +141,10 @@ work=DIR` judges it.
 
 ## Open items
 
-- Not a run from an empty folder: R7d's figures rest on R7's stages
-  through routing, kept by content key. A `make signoff` of 2bf05a5 from
-  an empty folder was not run in this session; R6c repeated R6's figures
-  to the picosecond on another machine, which is why we expect it to
-  repeat R7d, but that is not shown for this commit.
 - Mutants: 23 of 30 caught, three short of the bar, after the clock
   change added survivors 6 and 16 in the gate enables. The command's
   proof replaced none, under its 20 s CPU limit at any patience; retried
-  unchanged in R7, R7b and R7d. Held as a fault of the command, with
+  unchanged in R7, R7b, R7d and R8. Held as a fault of the command, with
   `make mutant-traces` standing in: no output changes in any cycle of the
   ten runs for any of the seven survivors. That is simulation, not a
   proof; 22 never fires in those runs and 29 only inside reset, and why 6
@@ -161,10 +161,16 @@ work=DIR` judges it.
 - The slew misses on net15910 (63 loads on a BUFx10 at SLVT, 322.3 ps
   against 320 ps at FF) are mended by 30 loads at LVT; the net itself is
   not split, and its loads' setup slack is what the guard of 20 ps left.
-- Placement's hold repair puts HB4xp67 delay cells in (one between
-  scan_in[0] and its first flop), although the flow's don't-use list
-  bars the *xp* cells. The command's design check passes; why the repair
-  reaches those cells is not looked into.
+- Nine cells that the flow's don't-use list bars are in the final
+  layout: one HB4xp67 hold buffer (between scan_in[0] and its first
+  flop) and eight NAND2x1p5 and NOR2x1p5 cells. All nine come from the
+  installed flow's post-placement repair step, whose script loads the
+  design and repairs without setting the list; every other repairing
+  stage sets it. A hook before that repair that sets the list gave 0
+  barred cells on R7d's placement (trial T2, run record 18). It changes
+  the placement and every stage after it, so it is not in release 1.0
+  and waits for the next run from an empty folder. The command's design
+  check passes with the nine cells.
 - Lane boxes: each lane sits at about 64% utilization in its box, against
   46% for the block, and the east of the south arm is nearly empty. Two
   tries at larger boxes (R2 and R3) failed in global placement. Moving the
@@ -175,17 +181,22 @@ work=DIR` judges it.
 - Hold buffers on the routed layout are off since R4b (their route met
   DRT-1231 and then 1.4 million markers); the ECO mends hold by threshold
   swaps only.
-- CI time: one clean CI run (`bash .ci/run` in a fresh clone, empty
-  HOME) took 12 minutes 56 seconds beside two `make signoff` runs; it was
-  not timed alone.
+- CI time: one clean CI run took 11 minutes 0 seconds alone (run
+  record 18); that is one measurement, not a spread.
 - The machine that held R4's to R6b's folders was replaced during R4g's
   command run and R6b's route stage; their reports are lost (run record
   16).
 - The hold ECO's loops and the tree and global-route hooks repeat a few
-  lines of hold-repair set-up (scan_en freed, its paths excepted). The
-  ECO's two slew passes, which parsed the slew report with the same nine
-  lines in R7d, share one procedure since 8fcb33e's successor.
-- `signoff run --release` was not run on R7d's layout.
+  lines of hold-repair set-up (scan_en freed, its paths excepted); not
+  folded, so as not to change the tree and route stages before the
+  release run. The ECO's two slew passes share one procedure since
+  f355d02 (trial T1 in run record 18: the same 397 swaps).
+- `signoff run --release` on R8's layout gave SIGNOFF FAIL on the
+  mutants alone (23 of 30 against 26; 28 checks passed, record 22 of 22),
+  in 24 minutes 44 seconds (run record 18). A release bar admits no open
+  item, so 1.0 cannot pass it while the mutant row stands.
+- The route stage took 106.7 minutes in R8, over the 90 minutes per
+  stage that closure names (78.0 in R7 on the same machine, same work).
 - The cell count is about twice the plan's estimate. The choice of three
   lanes and its cost are in the run records (lanes).
 - The project's scan flush cannot see two drivers that agree during
