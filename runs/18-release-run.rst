@@ -224,3 +224,54 @@ its row (23 of 30); ``--early`` on the globally placed database:
 placement 2 of 2, exceptions 3 of 3, constrained 19 of 19, sdc 21 of
 21; the floorplan check clean, with its two negative tests failing as
 they must.
+
+X1: the don't-use hook and a repair after the balance, to global route
+-----------------------------------------------------------------------
+
+After R8, trial X1 ran f355d02 with two changes (runs/x1-flow.diff, not
+in the flow): T2's hook before the post-placement repair, and GRT2 of
+run record 17 (the swaps and the hold repair once more after the clock
+balance at global route). It ran in a copy of R8's folder. Synthesis and
+the floorplan were kept by their keys; global placement, placement, the
+tree and global route ran again with the Makefile's thread counts
+(14 for global route), from 03:00 to 04:08. Detailed routing was not
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow's summary)
+     - R8
+     - X1
+   * - Barred cells after placement
+     - 9
+     - 0
+   * - Setup after placement, SS
+     - -5.8 ps (TNS -0.37 ns)
+     - -5.8 ps (TNS -0.43 ns)
+   * - After the tree: setup at SS; hold at SS and FF
+     - -16.8 ps; +15.4 and +7.1 ps
+     - -17.8 ps; +14.0 and +7.1 ps
+   * - Global route before the balance: setup at SS; hold at FF; clk's spread
+     - +2.3 ps; +6.7 ps; 83.7 ps
+     - -1.5 ps; +8.4 ps; 60.8 ps
+   * - After the balance
+     - -16.3 ps; -4.0 ps; 54.8 ps
+     - -17.8 ps; -4.5 ps; 72.7 ps (rounds of 5, 2 and 1 buffers)
+   * - After the repair that follows the balance (X1 only: 63 buffers, 167
+       cells resized, 58 hold buffers)
+     - \-
+     - -4.4 ps (TNS -0.013 ns); hold +11.5 ps at SS, +9.1 ps at FF;
+       spread 66.1 ps
+
+On this one trial, X1 ends global route 11.9 ps better in setup and
+13.1 ps better in hold at FF than R8, with the spread 11.3 ps wider.
+Which change gave what is not separated. The placement change moved the
+tree's spread at global route from 83.7 to 60.8 ps, and the balance then
+made it wider in each of its three rounds (60.8, 62.5, 73.9, 72.7 ps).
+The balance keeps a round that widens the spread. That is a fault of
+flow/cts_balance.tcl's rounds, found here and not mended. X1 is the
+first candidate for the next run from an empty folder, with the balance
+taking back a round that widens the spread. Its detailed route, ECO and
+sign-off are not known.

@@ -171,6 +171,12 @@ work=DIR` judges it.
   the placement and every stage after it, so it is not in release 1.0
   and waits for the next run from an empty folder. The command's design
   check passes with the nine cells.
+- Trial X1 (run record 18, runs/x1-flow.diff) added that hook and a
+  second repair after the clock balance at global route. It ended global
+  route at -4.4 ps setup and +9.1 ps hold at FF, against R8's -16.3 and
+  -4.0 ps. In the same trial the balance widened the spread in each of
+  its rounds (60.8 to 72.7 ps), because it keeps a round that makes the
+  spread wider. X1 was not routed in detail, so it is not in the flow.
 - Lane boxes: each lane sits at about 64% utilization in its box, against
   46% for the block, and the east of the south arm is nearly empty. Two
   tries at larger boxes (R2 and R3) failed in global placement. Moving the
