@@ -270,8 +270,9 @@ On this one trial, X1 ends global route 11.9 ps better in setup and
 Which change gave what is not separated. The placement change moved the
 tree's spread at global route from 83.7 to 60.8 ps, and the balance then
 made it wider in each of its three rounds (60.8, 62.5, 73.9, 72.7 ps).
-The balance keeps a round that widens the spread. That is a fault of
-flow/cts_balance.tcl's rounds, found here and not mended. X1 is the
+The balance keeps a round that widens the spread: its loop at global
+route (flow/global_route_repair.tcl) stops only at a round that adds no
+buffer. That was found here and is not mended. X1 is the
 first candidate for the next run from an empty folder, with the balance
 taking back a round that widens the spread. Its detailed route, ECO and
 sign-off are not known.
