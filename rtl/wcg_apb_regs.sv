@@ -89,11 +89,16 @@ module wcg_apb_regs #(
     end
   end
 
-  // The error flag resets high, so an access that the core drops in reset
-  // reads as refused even if the bridge has not yet seen rst.
+  // The response words change only on the edge that flips the acknowledge,
+  // so they hold while it crosses and until the bridge has taken them. In
+  // reset the flag is set only for an access that the reset drops, on the
+  // edge whose acknowledge answers it; an answer already given keeps its
+  // flag even if the bridge has not yet seen rst.
   always_ff @(posedge clk) begin
     if (rst) begin
-      response_error <= 1'b1;
+      if (request != acknowledge) begin
+        response_error <= 1'b1;
+      end
     end else if (access && !table_go) begin
       response_error <= refused;
     end else if (tbl_req && tbl_ack) begin
