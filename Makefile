@@ -258,7 +258,12 @@ netlist-traces:
 model-test:
 	python3 model/test_model.py
 
+# APB unit bench, three seeds
+apb-test:
+	sh tb/unit/apb_run.sh build/apb 1 2 3
+
 # Continuous integration
+# The model's tests and the APB unit bench run first.
 # The flow stops after global placement. The sign-off groups run beside it,
 # since they read no layout, and the early sign-off run beside the floorplan
 # check. The groups take about 3 cores and at most 7 and the flow about 2, so
@@ -273,6 +278,7 @@ ci:
 	signoff run signoff/wcg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) \
 	    > $(CI_OUT).log 2>&1 & groups=$$!; \
 	python3 model/test_model.py || status=1; \
+	$(MAKE) --no-print-directory apb-test || status=1; \
 	$(MAKE) --no-print-directory ci-place NUM_CORES=8 || status=1; \
 	signoff run signoff/wcg.toml --early $(GLOBAL_PLACED) --out $(CI_OUT)-early \
 	    > $(CI_OUT)-early.log 2>&1 & early=$$!; \

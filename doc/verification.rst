@@ -62,7 +62,7 @@ Unit benches
    * - tb/unit/front_*_tb.sv
      - The queue's range checks, the evaluator's R and P images bit for bit, and the drain's beats under tap_ready at 100, 50 and 10% (``sh tb/unit/front_run.sh DIR``)
    * - tb/unit/apb_tb.sv
-     - Register map, W1C, the table window, pslverr cases, presetn in every pclk cycle of a transfer, rst_n in every clk cycle of a transfer, and the first access after each reset
+     - Register map, W1C, the table window, pslverr cases, presetn in every pclk cycle of a transfer, rst_n in every clk cycle of a transfer, rst rising in every clk cycle from the core's answer to the bridge's sampling edge, and the first access after each reset. A monitor fails if the response flag or word changes between the acknowledge's flip and the bridge taking or dropping the answer (``make apb-test``: seeds 1 to 3, part of ``make ci``)
    * - tests/xcheck/
      - Four-state simulation of the whole top in Icarus from all-X state, both resets at their minimum length: no control output is unknown after reset
 

@@ -366,6 +366,44 @@ module apb_tb;
     end
   end
 
+  // The response words change only on the clk edge that flips the
+  // acknowledge. From that flip until the bridge takes the answer, or drops
+  // it on seeing the core's reset, neither the flag nor the word may change.
+  logic        answer_open = 1'b0;
+  logic [32:0] answer_word;
+  logic        acknowledge_seen;
+  integer      answers_taken = 0;
+  integer      answer_resets = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (dut.u_regs.acknowledge !== acknowledge_seen) begin
+      answer_open = dut.u_bridge.state === 2'd1;
+      answer_word = {dut.response_error, dut.response_rdata};
+    end else if (answer_open && {dut.response_error, dut.response_rdata} !== answer_word) begin
+      fail($sformatf("response changed from %h to %h while its acknowledge crosses",
+                     answer_word, {dut.response_error, dut.response_rdata}));
+      answer_open = 1'b0;
+    end
+    if (answer_open && rst === 1'b1) begin
+      answer_resets = answer_resets + 1;
+    end
+    acknowledge_seen = dut.u_regs.acknowledge;
+  end
+
+  always @(posedge pclk) begin
+    if (answer_open && dut.u_bridge.state === 2'd1
+        && (dut.core_reset === 1'b1 || dut.u_bridge.outstanding === 1'b0)) begin
+      checks = checks + 1;
+      if ({dut.response_error, dut.response_rdata} !== answer_word) begin
+        fail($sformatf("bridge sampled response %h, answered %h",
+                       {dut.response_error, dut.response_rdata}, answer_word));
+      end
+      answer_open = 1'b0;
+      answers_taken = answers_taken + 1;
+    end
+  end
+
   // coverage of the reset races
   integer released_outstanding;
   integer reset_in_wait;
@@ -753,6 +791,62 @@ module apb_tb;
     $display("  answered with pslverr %0d, normally %0d, first access after rst_n refused %0d", answered_error, answered_ok, first_refused);
   endtask
 
+  // rst rising in each clk cycle from the core's answer to the bridge's
+  // sampling edge: the answer must reach prdata and pslverr unchanged, or
+  // the access ends with pslverr and zero data
+  task automatic test_answer_reset();
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    integer      after;
+    integer      answered_error;
+    integer      answered_ok;
+    integer      resets_before;
+    integer      covered;
+    $display("rst after the answer");
+    answered_error = 0;
+    answered_ok = 0;
+    covered = 0;
+    for (after = 0; after < 40; after++) begin
+      if ($random(seed) & 1) begin
+        read_word(STATUS, 32'd1, 1'b0);
+      end
+      resets_before = answer_resets;
+      fork
+        transfer(1'b0, 12'h000, 32'd0, rdata, error, aborted);
+        begin
+          // the request reaches the core on this edge and the answer
+          // leaves on the next, so rst rises on answer edge + after + 1
+          @(dut.request_core);
+          repeat (after) @(posedge clk);
+          #(100 + {$random(seed)} % 700);
+          core_reset_pulse(64);
+        end
+      join
+      if (answer_resets != resets_before) begin
+        covered = covered + 1;
+      end
+      checks = checks + 1;
+      if (aborted || (error ? rdata !== 32'd0 : rdata !== INFO)) begin
+        fail($sformatf("read with rst %0d cycles after the answer: pslverr %b, prdata %h",
+                       after + 1, error, rdata));
+      end
+      if (error) begin
+        answered_error = answered_error + 1;
+      end else begin
+        answered_ok = answered_ok + 1;
+      end
+      settle();
+      read_word(12'h000, INFO, 1'b0);
+    end
+    $display("  answered with pslverr %0d, normally %0d, rst high while an answer crossed %0d times",
+             answered_error, answered_ok, covered);
+    checks = checks + 1;
+    if (covered < 10) begin
+      fail($sformatf("rst was high while an answer crossed in only %0d of 40 reads", covered));
+    end
+  endtask
+
   // long rst_n with traffic
   task automatic test_long_reset();
     integer writes_before;
@@ -896,6 +990,7 @@ module apb_tb;
     test_rst_sweep(0, 0);
     test_rst_sweep(1, 0);
     test_rst_sweep(0, 1);
+    test_answer_reset();
     test_long_reset();
     test_both_resets();
     test_random();
@@ -903,6 +998,8 @@ module apb_tb;
     settle();
     $display("presetn released with an access outstanding %0d times, core reset seen during a wait %0d times",
              released_outstanding, reset_in_wait);
+    $display("answers taken or dropped by the bridge %0d, clk edges in core reset while one crossed %0d",
+             answers_taken, answer_resets);
     $display("wait states of answered accesses: %0d to %0d", wait_shortest, wait_longest);
     $display("%0d checks, %0d table writes, %0d failures", checks, write_total, failures);
     if (failures != 0) begin

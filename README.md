@@ -107,7 +107,7 @@ Icarus Verilog 13, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, sign-off's lock, design, bench, coverage and mutants groups beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on that database |
+| `make ci` | The test command: the model's tests, the APB unit bench (`make apb-test`), sign-off's lock, design, bench, coverage and mutants groups beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on that database |
 | `make ci-place` | Synthesis, floorplan and global placement with scan stitching, each stage redone only when its inputs' content changed |
 | `make place` | The rest of placement: buffering, legalization and timing repair |
 | `make route` | The clock tree, then global routing with the clock balance, the design, setup and hold repairs and threshold swaps, detailed routing and filler |
