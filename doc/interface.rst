@@ -225,23 +225,26 @@ The block holds two requests in its queue and two more in its buffer
 sets, where one is solved while the other first drains the request
 before it and then takes the next one's evaluation. A steady stream of
 full-size requests therefore keeps the solver busy. A stalled tap consumer slows the block down and loses
-nothing. With tap_ready held high, beats of one request leave on
-consecutive cycles once the first has left.
+nothing. Once a request's first beat is offered, tap_valid stays high
+until its last beat is taken.
 
 Throughput
 ----------
 
-At three lanes a sustained stream of full-size requests (16 pilots, 48
-outputs) completes one request every 5,120 cycles or fewer, measured as
-the mean spacing of tap_last beats at steady state with tap_ready held
-high.
+A sustained stream of full-size requests (16 pilots, 48 outputs)
+completes one request every 13,000/LANES + 700 cycles or fewer (7,200 at
+two lanes, 5,120 at three, 3,950 at four), measured as the mean spacing
+of tap_last beats at steady state with tap_ready held high. A full-size
+request taken by an idle, enabled block offers its first beat at most
+7,700 clk cycles after the edge that takes it at two lanes, 5,600 at
+three and 4,600 at four.
 
 APB registers
 -------------
 
 All registers live in the clk domain. Every access crosses to clk by a
 toggle handshake, so pready rises some pclk cycles after the access phase
-begins. An access to an address that is not listed ends with pslverr, has
+begins: at the rated clocks at most 8. An access to an address that is not listed ends with pslverr, has
 no effect, and reads zero.
 
 .. list-table::
@@ -255,11 +258,11 @@ no effect, and reads zero.
    * - 0x000
      - INFO
      - RO
-     - 7:0 lanes, 15:8 maximum pilots (16), 23:16 maximum outputs (48), 31:24 version (1). Writes are ignored.
+     - 7:0 lanes, 15:8 maximum pilots (16), 23:16 maximum outputs (48), 31:24 version (1). Writes are ignored and end without pslverr.
    * - 0x004
      - CTRL
      - RW
-     - 0 enable. Other bits read zero.
+     - 0 enable
    * - 0x008
      - STATUS
      - RO, W1C
@@ -269,7 +272,9 @@ no effect, and reads zero.
      - RW
      - Correlation table, entry n at 0x800 + 8n: value T[n] at +0, difference D[n] at +4
 
-Every register resets with rst_n, to zero except INFO. STATUS.idle is high
+Bits that are not listed read zero and ignore writes. Every register
+resets with rst_n, to zero except INFO and STATUS.idle, so STATUS reads
+0x1. STATUS.idle is high
 when no request is in evaluation, solving or draining, whatever the queue
 holds. error_id and pivot_id hold the ID of the last request that set the
 flag, and clearing a flag leaves them.
@@ -339,7 +344,7 @@ Ordering and shared resources
    * - STATUS flag set and W1C in the same cycle
      - The flag stays set, so no event is lost.
    * - APB access while the core is in reset
-     - pslverr, no effect, reads zero, including one that was waiting when rst_n fell.
+     - pslverr, no effect, reads zero. An access that is already waiting when rst_n falls may take effect, and may still end with pslverr.
    * - Range error and pivot floor on one request
      - Cannot happen, a rejected request is never solved.
 
@@ -357,8 +362,8 @@ asserted alone, at any time, and each is released on its own clock.
      - Minimum length
      - Effect
    * - rst_n
-     - 64 clk periods
-     - req_ready and tap_valid fall on the second rising clk edge after rst_n falls. Queue, evaluation, solver, drain and registers are cleared, and a request in flight is lost, so a tap stream can end without tap_last. The table memory keeps its contents, the rest of the memories are dropped. APB accesses end with pslverr while the reset lasts and for up to 2 pclk periods and 6 clk periods after it, until the bridge sees the core out of reset. req_ready rises on the fifth or sixth clk edge after rst_n rises, as the synchronizer resolves.
+     - 64 clk periods, and at least 4 pclk periods
+     - req_ready and tap_valid fall on the second rising clk edge after rst_n falls. Queue, evaluation, solver, drain and registers are cleared, and a request in flight is lost, so a tap stream can end without tap_last. The table memory keeps its contents, the rest of the memories are dropped. APB accesses end with pslverr while the reset lasts and for up to 2 pclk periods and 6 clk periods after it, until the bridge sees the core out of reset, except one already waiting when rst_n falls (see Ordering and shared resources). An access that ends after it is answered normally, even if it began during the reset. req_ready rises on the fifth or sixth clk edge after rst_n rises, as the synchronizer resolves.
    * - presetn
      - 4 pclk periods
      - The bridge returns to idle with pready low. An access that presetn cuts off may or may not take effect, and never takes effect twice. The core and the tap stream carry on. An access that begins in the first pclk cycle after presetn rises is answered.
@@ -367,7 +372,8 @@ asserted alone, at any time, and each is released on its own clock.
      - As both of the above. The first APB access that begins 8 clk and 4 pclk periods after both have ended is answered normally.
 
 From the second pclk edge after presetn falls until presetn rises, pready
-and pslverr are low. The table keeps its
+and pslverr are low. pclk may stop between APB accesses, but must run
+while rst_n is low. The table keeps its
 contents through either reset, but the low-half staging register is
 cleared by rst_n.
 

@@ -363,7 +363,12 @@ clears the request toggle and ends every access with pslverr, including
 one already waiting. While rst is
 high the core's acknowledge toggle follows the synchronized request
 continuously, so a toggle sent during the reset is dropped and the pair is
-equal when the reset ends. After presetn releases, the bridge starts no
+equal when the reset ends. The response flag and word change only on the
+clk edge that flips the acknowledge, and the reset marks as refused only
+an access that it drops, on that edge. An answer already given therefore
+reaches the bridge unchanged, and an access that was waiting when rst_n
+fell may take effect and still end with pslverr, if the bridge sees the
+core in reset before the acknowledge. After presetn releases, the bridge starts no
 access until the synchronized acknowledge equals its request, so an access
 cut off by presetn takes effect at most once. An access is started from
 psel, so one that begins in the first pclk cycle after presetn is

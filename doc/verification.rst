@@ -6,7 +6,7 @@ the model's own tests, unit benches for the solver, the request path and
 the APB bridge, and the self-checking top-level testbench that sign-off
 runs on the RTL, the synthesized netlist and the final netlist. The
 top-level testbench was written from the interface description and the
-specification by an engineer who did not write the RTL.
+specification, apart from the RTL.
 
 Reference model
 ---------------
@@ -66,6 +66,42 @@ Unit benches
    * - tests/xcheck/
      - Four-state simulation of the whole top in Icarus from all-X state, both resets at their minimum length: no control output is unknown after reset
 
+Figures at each lane count
+--------------------------
+
+``sh scripts/lane_figures.sh DIR 2 3 4`` builds the top-level testbench
+with LANES overridden, runs its ten runs and reads three figures. On the
+RTL of e8613b1 it printed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lanes
+     - Cycles per full-size request (workload run)
+     - First beat of the first request, clk edges after the edge that takes it
+     - Longest APB access phase, pclk cycles with the pready cycle
+   * - 2
+     - 6,683
+     - 7,610
+     - 9
+   * - 3
+     - 4,625
+     - 5,552
+     - 9
+   * - 4
+     - 3,575
+     - 4,502
+     - 9
+
+The nine-cycle access phases are the first access after presetn, in the
+reset_apb and reset_both runs; the other runs' longest is 4 or 5. The
+interface description's bounds stand above these figures. The first-beat
+figure is for full-size requests only: smaller requests were not
+measured. At two and four lanes the bench's own verdict fails (its
+5,120-cycle bar and its INFO word are written for three lanes), and the
+script reads the figures, not the verdict.
+
 Top-level testbench
 -------------------
 
@@ -116,7 +152,7 @@ off are not counted.
 
 ``--only mutants`` on the same commit caught 25 of 30 mutants drawn over
 all modules, one short of the bar of 26, and 16 of 20 in control logic,
-against a bar of 14. We looked at each survivor:
+against a bar of 14. Each survivor was read:
 
 .. list-table::
    :header-rows: 1
