@@ -7,6 +7,13 @@ command's verdict on its layout is SIGNOFF OPEN (27 checks passed, none
 failed, the mutant bar open on its 'tool:' row), and only SIGNOFF PASS
 is signed off.
 
+Release 1.0 holds a fault of the APB crossing that was found after it:
+the core's reset could change the response flag while the bridge
+sampled it, so a read could return a damaged word without pslverr. The
+RTL is mended at e8613b1 (run record 19), but that RTL has no closed
+layout yet, so no later release replaces 1.0; a user of 1.0 should not
+reset the core while software uses the APB port.
+
 Two earlier versions of this note named other commits. 8093dcb (run
 R4d) is withdrawn: the command's run on R4d's final layout (R4e, run
 record 16) found 959 nets without their wires, which the ECO of that

@@ -480,6 +480,16 @@ without macros. A dash means the stage was not reached.
      - 0 after 6 iterations, as R7
      - 15,228 (the command's cell_area_um2)
      - 18-release-run
+   * - R9
+     - e8613b1
+     - make signoff from an empty folder with the APB response flag mended; routed clean, ECO left hold missed; the command's run not finished when recorded
+     - -16.0 at global route; +7.5 after the ECO (flow)
+     - -0.023 at global route
+     - -11.3 at FF after the ECO (flow, scan_en free)
+     - 0
+     - 0 after 8 iterations
+     - \-
+     - 19-apb-response-and-r9
 
 Stage times
 -----------

@@ -17,8 +17,21 @@ scripts/unit_picture.py. Each lane lies in one piece in its region. The
 northeast notch is empty, and so is most of the south arm east of the
 factor memories.
 
-**Status: not signed off (SIGNOFF OPEN).** The figures below are from R8,
-one `make signoff` from an empty build folder at commit f355d02, the
+**Status: not signed off; the current RTL has no closed layout.** The
+RTL changed at e8613b1: the core's reset could change the APB response
+flag while the bridge sampled it, so a read could return a damaged word
+without pslverr (run record 19). R9, one `make signoff` from an empty
+build folder at e8613b1, routed clean but ended its ECO with hold missed
+by 11.3 ps at FF (the flow's extraction, scan_en free, from scan_in[6]
+to the SI pin of a lane 2 store flop; TNS -15.9 ps) and -6.4 ps at SS; setup
+was met by 7.5 ps. R9's final stage and the command's run on its layout
+were still running when this was written, 5 h 27 min after R9 began, so
+their verdict is not known here; with that hold miss a pass is not
+expected. R9 is over the five hours that a run from an empty folder may
+take. The figures in the table below are still those of R8 at f355d02
+(release 1.0), whose layout predates the mend.
+
+R8's result: one `make signoff` from an empty build folder at commit f355d02, the
 release 1.0 commit (run record 18). It took 3 hours 25 minutes 53
 seconds on this machine. On its final layout the command gave SIGNOFF
 OPEN: 27 checks passed, none failed, and the mutant bar is open on its
@@ -70,10 +83,13 @@ the row names another run.
 
 ## RTL freeze
 
-The RTL was frozen at commit 4b3ffc7. Commit 391d011 changed it once
-since, for the clock structure, on the reason in F1's path report (design
-review, clock tree change and closure); any further change needs a reason
-from a report, a review or a failing test. The outline stays as the
+The RTL was frozen at commit 4b3ffc7. Two commits changed it since:
+391d011 for the clock structure, on the reason in F1's path report
+(design review, clock tree change and closure), and e8613b1 for the APB
+response flag, which the core's reset could change while the bridge
+sampled it (run record 19; the APB unit bench's monitor fails on the
+registers before it). Any further change needs a reason from a report, a
+review or a failing test. The outline stays as the
 specification derives it (section Floorplan): a box of 270.864 x 179.820
 um, 48,707 um2 against the goal of at most 48,707 um2, with a northeast
 notch of 90.288 x 89.910 um. The new RTL synthesizes to 12,577 um2 of
@@ -117,6 +133,8 @@ Icarus Verilog 13, KLayout and Python 3.
 | `make check-models` | Each corner's Liberty model against the block's own timing on the final layout at that corner |
 | `make signoff` | Everything above, then the views, the whole `signoff run` and the project's own checks side by side; the checks that read only the RTL run beside the flow |
 | `make model-test` | The model's tests |
+| `make apb-test` | The APB unit bench at seeds 1 to 3 (`sh tb/unit/apb_run.sh DIR SEEDS`), with the monitor of the response words |
+| `sh scripts/lane_figures.sh DIR 2 3 4` | The top-level bench at each lane count: cycles per full-size request, the first beat's latency and the longest APB access phase |
 | `python3 model/gen_cases.py` | Writes the vectors in tests/cases/ |
 | `bash tests/xcheck/run.sh` | Four-state reset check in Icarus |
 | `python3 scripts/power.py` | Power at full, partial and idle load from the bench's activity |
@@ -126,8 +144,9 @@ Icarus Verilog 13, KLayout and Python 3.
 | `python3 scripts/signoff_excerpt.py LOG HEADER` | Cuts the sign-off command's verdict lines out of a run's log for runs/excerpts/; fails on a log without a verdict |
 
 On this machine (15 cores, 47 GB) a clean CI run (`bash .ci/run` in a fresh clone of f355d02, empty
-HOME, nothing else running) took 11 minutes 0 seconds, and
-`make signoff` from an empty folder 3 hours 25 minutes 53 seconds (R8,
+HOME, nothing else running) took 11 minutes 0 seconds; at 2181cb7,
+beside R9's ECO, it passed in 23 minutes 25 seconds. `make signoff`
+from an empty folder took 3 hours 25 minutes 53 seconds in R8 (R8,
 run record 18: the final layout after 2 hours 51 minutes, then the
 command's run of 29 minutes beside `make views`, the model check and the
 project's checks, 35 minutes in all). R7 did the same work in 2 hours 18
@@ -141,6 +160,19 @@ work=DIR` judges it.
 
 ## Open items
 
+- The mended RTL (e8613b1) has no closed layout. R9 ended its ECO with
+  hold -11.3 ps at FF on the path from scan_in[6] to a scan flop's SI,
+  a port path with no cell that a threshold swap can slow, and -6.4 ps
+  at SS; hold buffers on the routed layout are off, so the ECO has no
+  mend for it. R9's sign-off verdict is not known (run record 19). The
+  next step is a delay cell on that port path in the ECO, or a hold
+  margin at global route that covers it.
+- Run time: R9 took longer than five hours (its flow alone 5 h 12 min to
+  the final stage): global route 80 min, of which 20 min was the hold
+  repair of 381 endpoints at FF, and detailed route 156 min, whose
+  second iteration went only from 5,092 to 3,740 violations (R8: 4,249
+  to 153). Synthesis to the tree also ran 20 to 80% slower than R8's,
+  with short runs of the benches and the mutant group beside them.
 - Mutants: 23 of 30 caught, three short of the bar, after the clock
   change added survivors 6 and 16 in the gate enables. The command's
   proof replaced none, under its 20 s CPU limit at any patience; retried
