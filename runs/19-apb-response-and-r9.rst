@@ -195,9 +195,17 @@ tree, with short runs beside them, and global and detailed route took
 more than twice R8's time alone; R9 is over the five hours that a run
 from an empty folder may take.
 
-At the time of writing (01:25), R9's final stage was writing the GDS,
-and the command's run on its layout, the views and the project's layout
-checks had not started. Their results are not in this record.
+The command's run on R9's final layout began about 01:25. By 01:55,
+when this record was closed at the session's six-hour mark, it had
+printed (excerpts, r9-signoff-partial.txt): lock, design, placement,
+size, structure, bench, grid, coverage, crossings, equiv, lvs,
+electrical, parasitics, corners, macros, power, gatesim and ir passed;
+slack failed, 40 of 42 items, with hold -3.7 ps at FF in both func and
+shift on the path from scan_in[6] to the same SI pin (3 of 29,279
+endpoints miss, by 8.3 ps in all). Its other checks (among them routing,
+drc, rtl, clocks and mutants), its verdict, the views and the project's
+layout checks are not known here; the run was left to end with the
+session.
 
 CI at 2181cb7
 -------------

@@ -482,10 +482,10 @@ without macros. A dash means the stage was not reached.
      - 18-release-run
    * - R9
      - e8613b1
-     - make signoff from an empty folder with the APB response flag mended; routed clean, ECO left hold missed; the command's run not finished when recorded
+     - make signoff from an empty folder with the APB response flag mended; routed clean, ECO left hold missed; the command's slack check FAIL (hold -3.7 ps at FF), its verdict not known when recorded
      - -16.0 at global route; +7.5 after the ECO (flow)
      - -0.023 at global route
-     - -11.3 at FF after the ECO (flow, scan_en free)
+     - -11.3 at FF after the ECO (flow, scan_en free); -3.7 at FF (the command)
      - 0
      - 0 after 8 iterations
      - \-

@@ -24,10 +24,12 @@ without pslverr (run record 19). R9, one `make signoff` from an empty
 build folder at e8613b1, routed clean but ended its ECO with hold missed
 by 11.3 ps at FF (the flow's extraction, scan_en free, from scan_in[6]
 to the SI pin of a lane 2 store flop; TNS -15.9 ps) and -6.4 ps at SS; setup
-was met by 7.5 ps. R9's final stage and the command's run on its layout
-were still running when this was written, 5 h 27 min after R9 began, so
-their verdict is not known here; with that hold miss a pass is not
-expected. R9 is over the five hours that a run from an empty folder may
+was met by 7.5 ps. On R9's final layout the command's slack check
+failed: hold -3.7 ps at FF in func and shift, scan_in[6] to that flop's
+SI, 3 endpoints; 21 other checks had passed when this was written, six
+hours into the session, and the rest of the command's run, and so its
+verdict, is not known here (run record 19; excerpts,
+r9-signoff-partial.txt). R9 is over the five hours that a run from an empty folder may
 take. The figures in the table below are still those of R8 at f355d02
 (release 1.0), whose layout predates the mend.
 
@@ -164,7 +166,8 @@ work=DIR` judges it.
   hold -11.3 ps at FF on the path from scan_in[6] to a scan flop's SI,
   a port path with no cell that a threshold swap can slow, and -6.4 ps
   at SS; hold buffers on the routed layout are off, so the ECO has no
-  mend for it. R9's sign-off verdict is not known (run record 19). The
+  mend for it. The command's slack check failed on it: hold -3.7 ps at
+  FF, 3 endpoints; its verdict is not known (run record 19). The
   next step is a delay cell on that port path in the ECO, or a hold
   margin at global route that covers it.
 - Run time: R9 took longer than five hours (its flow alone 5 h 12 min to
