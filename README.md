@@ -26,7 +26,7 @@ by 11.3 ps at FF (the flow's extraction, scan_en free, from scan_in[6]
 to the SI pin of a lane 2 store flop; TNS -15.9 ps) and -6.4 ps at SS; setup
 was met by 7.5 ps. On R9's final layout the command's slack check
 failed: hold -3.7 ps at FF in func and shift, scan_in[6] to that flop's
-SI, 3 endpoints; 21 other checks had passed when this was written, six
+SI, 3 endpoints; 18 other checks had passed when this was written, six
 hours into the session, and the rest of the command's run, and so its
 verdict, is not known here (run record 19; excerpts,
 r9-signoff-partial.txt). R9 is over the five hours that a run from an empty folder may
