@@ -25,9 +25,14 @@ export WCG_ECO_HOLD_TARGET      = 2
 export WCG_ECO_HOLD_PATHS       = 300
 export WCG_ECO_HOLD_SETUP_GUARD = 40
 export WCG_ECO_HOLD_ROUNDS      = 4
-# Launching flops' clock buffers tried for the hold paths still failing after
-# those rounds (flow/eco.tcl)
+# Clock cells tried for the hold paths still failing after those rounds
+# (flow/eco.tcl): at most this many paths, the capturing flop's clock cells
+# from its leaf up to this many levels, the launching flop's to this many,
+# and this many trials in all, each one read of the extraction.
 export WCG_ECO_CLOCK_PATHS      = 6
+export WCG_ECO_CAPTURE_LEVELS   = 4
+export WCG_ECO_LAUNCH_LEVELS    = 2
+export WCG_ECO_CLOCK_TRIALS     = 16
 # Loads of a net over the slew limit go from SLVT to LVT only where setup
 # through them has this slack (ps; flow/eco.tcl)
 export WCG_ECO_SLEW_SETUP_GUARD = 20

@@ -123,6 +123,14 @@ read_extraction $spef
 # layout at -9.3 ps; on that layout the first round (37 cells) took hold to
 # -1.1 ps at FF. Trying the other thresholds of a capturing flop made its
 # miss worse there (-1.8 and -2.3 ps), so that is not done (run record 17).
+# A master's next threshold, faster or slower, or none; the clock step and
+# the slew passes below use them too.
+proc faster_master {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+        return [expr {$vt eq "R" ? "${base}L" : "${base}SL"}]
+    }
+    return ""
+}
 proc slower_master {master} {
     if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
         return [expr {$vt eq "SL" ? "${base}L" : "${base}R"}]
@@ -185,67 +193,125 @@ for {set round 1} {$round <= $::env(WCG_ECO_HOLD_ROUNDS)} {incr round} {
 }
 puts "ECO: $hold_swapped cells swapped to a slower threshold for hold"
 
-# Hold at the launching flop's clock
-# A miss left once every cell of its path is at the slowest threshold (on
-# R7's routed layout -1.1 ps at FF, on scan paths straight from one flop's
-# QN to the next one's SI) can only be mended by a later launch. The clock
-# buffer that drives the launching flop is tried at each slower threshold
-# on the extraction, and kept only where the worst hold slack rises and
-# setup stays as it was or positive.
+# Hold at the flops' clocks
+# A miss left once every cell of its path is at the slowest threshold can
+# only be mended by a later launch or an earlier capture. On R7's routed
+# layout such misses (-1.1 ps at FF) ran straight from one flop's QN to the
+# next one's SI. On R9's the worst (-11.3 ps at FF) came from the port
+# scan_in[6] through a hold buffer and a wire buffer, both at RVT already:
+# a port path has no launching flop, and its budget counts from the clock's
+# mean arrival, so only an earlier capture mends it. The clock cells of the
+# launching flop, from its leaf up, are tried at each slower threshold, and
+# those of the capturing flop at each faster one, on the extraction read
+# again after each trial. A trial is kept only where the total negative
+# hold slack rises, the worst hold slack does not fall, and setup stays at
+# the margin or at what it was if that was less. The total, not the worst,
+# judges a trial: in R9 the one launch buffer tried (of the queue_data
+# misses, -3.0 ps) was judged by the worst, which the port path held, so
+# nothing could count as better. Trials stop at WCG_ECO_CLOCK_TRIALS, each
+# costing one read of the extraction.
+proc clock_cells {pin levels} {
+    set cells {}
+    while {[llength $cells] < $levels} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $drivers]} {
+            break
+        }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        lappend cells [get_full_name $cell]
+        # A buffer's or inverter's A, a clock gate's CLK
+        set next ""
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] in {A CLK}} {
+                set next $input
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set pin $next
+    }
+    return $cells
+}
+proc hold_figures {} {
+    return [list [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::env(WCG_ECO_SETUP_MARGIN))}]
 set clock_swaps 0
+set trials 0
+set tried {}
 set paths [find_timing_paths -path_delay min -group_path_count $::env(WCG_ECO_CLOCK_PATHS) \
     -endpoint_path_count 1 -slack_max 0]
-set buffers {}
+set endpoints {}
 foreach path $paths {
-    set start [get_property $path startpoint]
-    if {[catch {get_cells -of_objects $start} flop] || ![llength $flop]} {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint_name $endpoints {
+    set endpoint [get_pins $endpoint_name]
+    set path [find_timing_paths -path_delay min -to $endpoint]
+    if {[get_property $path slack] >= 0} {
         continue
     }
-    foreach clock_pin [get_pins -of_objects $flop -filter "is_clock"] {
-        foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
-            dict set buffers [get_full_name [get_cells -of_objects $driver]] 1
+    set start [get_property $path startpoint]
+    # Capture first: it serves port paths too.
+    set moves {}
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock"] {
+        foreach name [clock_cells $clock_pin $::env(WCG_ECO_CAPTURE_LEVELS)] {
+            lappend moves $name faster
         }
     }
-}
-foreach name [dict keys $buffers] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set best $master
-    set hold_best [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set trial $master
-    while {[set trial [slower_master $trial]] ne ""} {
-        replace_cell $cell $trial
-        read_extraction $spef
-        set hold_try [sta::time_sta_ui [sta::worst_slack_cmd min]]
-        set setup_try [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        puts [format "ECO: clock buffer %s as %s: hold %.1f ps, setup %.1f ps" $name $trial $hold_try $setup_try]
-        if {$hold_try > $hold_best && $setup_try >= min($setup_now, 0.0)} {
+    if {![catch {get_cells -of_objects $start} flop] && [llength $flop]} {
+        foreach clock_pin [get_pins -of_objects $flop -filter "is_clock"] {
+            foreach name [clock_cells $clock_pin $::env(WCG_ECO_LAUNCH_LEVELS)] {
+                lappend moves $name slower
+            }
+        }
+    }
+    foreach {name direction} $moves {
+        if {[dict exists $tried $name]} {
+            continue
+        }
+        dict set tried $name 1
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set best $master
+        lassign [hold_figures] tns_best hold_best
+        set trial $master
+        while {$trials < $::env(WCG_ECO_CLOCK_TRIALS) && [set trial [${direction}_master $trial]] ne ""} {
+            replace_cell $cell $trial
+            read_extraction $spef
+            incr trials
+            lassign [hold_figures] tns_try hold_try setup_try
+            set kept [expr {$tns_try > $tns_best && $hold_try >= $hold_best && $setup_try >= $setup_floor}]
+            puts [format "ECO: clock cell %s as %s for %s: hold %.1f ps (total %.1f ps), setup %.1f ps%s" \
+                $name $trial [get_full_name $endpoint] $hold_try $tns_try $setup_try [expr {$kept ? ", kept" : ""}]]
+            if {!$kept} {
+                break
+            }
+            set tns_best $tns_try
             set hold_best $hold_try
             set best $trial
         }
-    }
-    if {[get_property $cell ref_name] ne $best} {
-        replace_cell $cell $best
-        read_extraction $spef
-    }
-    if {$best ne $master} {
-        incr clock_swaps
+        if {[get_property $cell ref_name] ne $best} {
+            replace_cell $cell $best
+            read_extraction $spef
+        }
+        if {$best ne $master} {
+            incr clock_swaps
+        }
+        if {[get_property [find_timing_paths -path_delay min -to $endpoint] slack] >= 0} {
+            break
+        }
     }
 }
-puts "ECO: $clock_swaps clock buffers swapped to a slower threshold for hold"
+puts "ECO: $clock_swaps clock cells swapped for hold in $trials trials"
 
 # Slew by faster thresholds
 # A net over the slew limit gets its driver at a faster threshold, which
 # keeps the footprint and the wire, where hold through the driver has the
 # margin. R7's final layout had 10 pins at 322.3 ps against 320 ps at FF
 # (the command's electrical check).
-proc faster_master {master} {
-    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
-        return [expr {$vt eq "R" ? "${base}L" : "${base}SL"}]
-    }
-    return ""
-}
 # The pins over the slew limit, in the order of the violator report; both
 # slew passes start from them.
 proc slew_pins {} {
