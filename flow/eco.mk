@@ -7,6 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 # again (flow/eco_clock.tcl). Sign-off allows 60 ps at TT; in R10 the pins
 # at 62.1 ps at TT read 67.0 ps at SS, and those at 57.0 ps at TT 61.5 ps.
 export WCG_ECO_CLOCK_SLEW = 62
+# Detailed routes at most, each after a DRT-1231 stop (flow/eco_clock.tcl)
+export WCG_ECO_CLOCK_ROUTES = 4
 
 # Margins in ps. Nets that the ECO changes are estimated from placement,
 # the rest read from the routed layout's extraction.

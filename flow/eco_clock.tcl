@@ -128,8 +128,47 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 
+# Detailed route, with the existing wires as they are. It can stop with
+# DRT-1231 (a pin without an access point) on a net that was not touched: in
+# R10b it did so on a store flop's SE pin in lane 2, 12 minutes in. The
+# closing notes of the flow's help give the remedy used here: that net loses
+# its wire too, and the route runs again, at most WCG_ECO_CLOCK_ROUTES times.
+# The pins are read from this session's log, where the router prints them.
 set arguments [list -output_drc $reports/5_4_clock_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$arguments
+set log [file join $::env(LOG_DIR) 5_4_eco_clock.log]
+set freed {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+        break
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt >= $::env(WCG_ECO_CLOCK_ROUTES)} {
+        error "ECO clock: detailed route stopped in attempt $attempt: $message"
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set added 0
+    foreach {line pin_name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "ECO clock: DRT-1231 names $pin_name, whose cell is not found"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL" || [dict exists $freed [$net getName]]} {
+            continue
+        }
+        dict set freed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr added
+        puts "ECO clock: DRT-1231 on $pin_name, net [$net getName] routed again"
+    }
+    if {!$added} {
+        error "ECO clock: detailed route stopped with DRT-1231 in attempt $attempt, and no new pin was found in $log"
+    }
+}
 if {[file size $reports/5_4_clock_drc.rpt] > 0} {
     error "ECO clock: detailed route left violations, see $reports/5_4_clock_drc.rpt"
 }
