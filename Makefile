@@ -89,16 +89,15 @@ route: cts
 # Small repairs on the extracted layout, and only the nets that they change
 # are routed again (flow/eco.tcl).
 eco: route
-	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.mk flow/eco_clock.tcl flow/cts_balance.tcl \
-	    flow/eco.tcl flow/eco_apply.tcl flow/timing_summary.tcl constraints/func.sdc -- \
+	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_apply.tcl \
+	    flow/timing_summary.tcl constraints/func.sdc -- \
 	    $(MAKE) --no-print-directory eco-steps
 
 # The swaps are chosen on the extracted layout, and made on the routed
 # database in a session of its own, since extraction drops the wires'
 # patches (flow/eco_apply.tcl).
 eco-steps:
-	rm -f $(RESULTS)/5_4_clock.odb $(RESULTS)/5_4_eco_changes.txt $(RESULTS)/5_4_eco.odb
-	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
+	rm -f $(RESULTS)/5_4_eco_changes.txt $(RESULTS)/5_4_eco.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 

@@ -2,14 +2,6 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 
-# Clock nets with a sink over this slew (ps, slowest corner loaded, on the
-# routed layout's extraction) are split first, and the changed nets routed
-# again (flow/eco_clock.tcl). Sign-off allows 60 ps at TT; in R10 the pins
-# at 62.1 ps at TT read 67.0 ps at SS, and those at 57.0 ps at TT 61.5 ps.
-export WCG_ECO_CLOCK_SLEW = 62
-# Detailed routes at most, each after a DRT-1231 stop (flow/eco_clock.tcl)
-export WCG_ECO_CLOCK_ROUTES = 4
-
 # Margins in ps. Nets that the ECO changes are estimated from placement,
 # the rest read from the routed layout's extraction.
 export WCG_ECO_SETUP_MARGIN = 5

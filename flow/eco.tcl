@@ -1,7 +1,7 @@
 # ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_clock.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)

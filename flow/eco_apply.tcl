@@ -7,7 +7,7 @@
 # wire is still what it was, patches included.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_clock.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
