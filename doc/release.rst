@@ -12,7 +12,11 @@ the core's reset could change the response flag while the bridge
 sampled it, so a read could return a damaged word without pslverr. The
 RTL is mended at e8613b1 (run record 19), but that RTL has no closed
 layout yet, so no later release replaces 1.0; a user of 1.0 should not
-reset the core while software uses the APB port.
+reset the core while software uses the APB port. The nearest candidate,
+R10 at adb40b2 (run record 20), meets setup and hold in the command but
+fails its clocks check on four clock pins at 62.1 ps against 60 ps at
+TT, and rests on R9's stages kept in a copied folder; no run from an
+empty folder has been made of the flow as it stands.
 
 Two earlier versions of this note named other commits. 8093dcb (run
 R4d) is withdrawn: the command's run on R4d's final layout (R4e, run

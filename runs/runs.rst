@@ -490,6 +490,46 @@ without macros. A dash means the stage was not reached.
      - 0 after 8 iterations
      - \-
      - 19-apb-response-and-r9
+   * - R10
+     - adb40b2
+     - make signoff in R9's copied folder (stages through routing kept); the ECO's clock step at capturing flops too; SIGNOFF FAIL on the clocks check (clock-pin slew 62.1 ps at TT on four reset synchronizer flops), slack 42 of 42
+     - +7.5 after the ECO (flow); +7.50 (the command)
+     - 0
+     - -0.8 at FF (flow, final extraction); +1.37 at FF (the command)
+     - 0
+     - 0 (R9's route)
+     - 15,127 (the command's cell_area_um2)
+     - 20-clock-eco-r10
+   * - R10b
+     - d0d3150
+     - as R10, with the clock split on the routed layout: stopped in its detailed route with DRT-1231
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20-clock-eco-r10
+   * - R10c
+     - d29e617
+     - as R10b, freeing the nets that DRT-1231 names: 1,436,506 violations at 30% of the first iteration and DRT-1231 again; stopped, the split taken out (de88315)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,436,506 at 30% of iteration 0
+     - \-
+     - 20-clock-eco-r10
+   * - T1
+     - adb40b2 with runs/t1-cts.diff
+     - the tree stage's clock split at 50 ps instead of 60, from R9's placement, to global route
+     - -10.1 after the tree
+     - -0.34 after the tree
+     - -10.7 at FF after the tree
+     - global route running when recorded
+     - \-
+     - \-
+     - 20-clock-eco-r10
 
 Stage times
 -----------

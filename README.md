@@ -9,10 +9,10 @@ which leave two per beat on a 64-bit stream. It is hardened as one flat
 ASAP7 macro, `wcg`, at 983.04 MHz, with five SRAM macros on an L-shaped
 outline whose northeast corner is left to the channel estimator's SRAMs.
 
-![R8's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r8.png)
+![R10's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r10.png)
 
-The picture shows the final layout of the release run R8 (run record 18), filler and tap
-cells left out, drawn by scripts/unit_boxes.tcl and
+The picture shows the final layout of R10 (run record 20), filler and
+tap cells left out, drawn by scripts/unit_boxes.tcl and
 scripts/unit_picture.py. Each lane lies in one piece in its region. The
 northeast notch is empty, and so is most of the south arm east of the
 factor memories.
@@ -20,18 +20,22 @@ factor memories.
 **Status: not signed off; the current RTL has no closed layout.** The
 RTL changed at e8613b1: the core's reset could change the APB response
 flag while the bridge sampled it, so a read could return a damaged word
-without pslverr (run record 19). R9, one `make signoff` from an empty
-build folder at e8613b1, routed clean but ended its ECO with hold missed
-by 11.3 ps at FF (the flow's extraction, scan_en free, from scan_in[6]
-to the SI pin of a lane 2 store flop; TNS -15.9 ps) and -6.4 ps at SS; setup
-was met by 7.5 ps. On R9's final layout the command's slack check
-failed: hold -3.7 ps at FF in func and shift, scan_in[6] to that flop's
-SI, 3 endpoints; 18 other checks had passed when this was written, six
-hours into the session, and the rest of the command's run, and so its
-verdict, is not known here (run record 19; excerpts,
-r9-signoff-partial.txt). R9 is over the five hours that a run from an empty folder may
-take. The figures in the table below are still those of R8 at f355d02
-(release 1.0), whose layout predates the mend.
+without pslverr (run record 19). R10 is `make signoff` at adb40b2 in a
+build folder copied from R9's, so its stages through routing are R9's
+from an empty folder at e8613b1, kept by content key; its ECO, final
+layout and sign-off were run anew. The ECO's new clock step mended R9's
+hold miss: the command's slack check passed, 42 of 42 items, worst setup
++7.50 ps and worst hold +1.37 ps. The command's verdict on R10 is
+SIGNOFF FAIL (excerpts, r10-signoff.txt): 26 checks passed, the mutant
+bar is open on its 'tool:' row, and the clocks check failed on the
+clock-pin slew, 62.098 ps at TT against 60 ps, on four flops of the
+core's reset synchronizer that the tree builder left 64 um from their
+leaf buffer. R9's layout has the same four pins; only a change where the
+tree is built mends them (run record 20). No run from an empty folder
+has been made of the flow as it stands, and R9, the last one, took over
+the five hours such a run may take. The figures in the table below are
+R10's where the row says so, and R8's (release 1.0, whose layout
+predates the mend) elsewhere.
 
 R8's result: one `make signoff` from an empty build folder at commit f355d02, the
 release 1.0 commit (run record 18). It took 3 hours 25 minutes 53
@@ -56,32 +60,33 @@ with every known miss.
 
 ## Targets
 
-Figures are from R8 (commit f355d02, from an empty build folder) unless
-the row names another run.
+R10 is the layout of the current RTL and flow (adb40b2, with R9's stages
+through routing kept by content key); R8 is release 1.0 (f355d02, from an
+empty folder, before the APB mend). Each row names its run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | all beats | the command's bench group: 14 of 14 items | R8 |
-| Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | the command's bench figure, R8 |
+| Function, bit-exact against the model | all beats | the command's bench group: 14 of 14 items | R10 |
+| Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | the command's bench figure, R10 |
 | Column recurrence | at most 18 cycles | 16 cycles | solver unit bench, 4b3ffc7 |
-| Cells | 100,000 (planned size at three lanes) | 98,399 synthesized (the command's synth_cells); 110,307 in the final layout, taps and clock tree included, fillers not | R8; scripts/check_layout.tcl |
-| Setup and hold after the clock tree | no negative slack | SS setup -16.8 ps (TNS -0.51 ns); hold +15.4 ps at SS, +7.1 ps at FF | R8, flow's summary (same as R7) |
-| Setup at global route, SS | no negative slack | -16.3 ps (TNS -0.35 ns), hold -4.0 ps at FF, after the clock balance took clk's spread from 83.7 to 54.8 ps; +2.3 ps and +6.7 ps before it | R8 (same as R7) |
-| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -15.1 ps (TNS -0.08 ns); hold -12.0 ps at SS, -9.3 ps at FF with scan_en free; 0 routing markers | R8 (same as R7) |
-| Setup and hold after routing, both modes, three corners | no negative slack | the command's slack check: 42 of 42 items; worst setup +5.95 ps and worst hold +0.635 ps over both modes and three corners (runs/signoff.csv) | R8 |
-| Core skew | at most 80 ps | 61.8 ps at SS, 49.0 ps at TT, 46.5 ps at FF (func, 14,053 registers of clk; insertion 514.1 to 575.9 ps at SS); the command's clocks check: 16 of 16 items | scripts/check_clock.tcl, R8 |
-| Clock-pin slew at TT | at most 60 ps | 51.7 ps, 0 of 14,438 pins over 60 ps, both modes | scripts/check_clock.tcl, R8 |
-| Data-pin slew | at most 320 ps | the command's electrical check: 13 of 13 items (net15910 was 2.3 ps over at FF in R7 and R7b, before 30 of its loads went to LVT) | the command's electrical check, R8 |
-| Idle power / full load | at most 15% | 6.5% (1.384 of 21.153 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py, R8 |
-| Partial load / full load | at most 40% | 28.2% (5.962 of 21.153 mW, same) | scripts/power.py, R8 |
-| Flops behind clock gates | at least 90% | 98.2% (scripts/gated_flops.tcl: PASS) | scripts/gated_flops.tcl, R8 |
-| SLVT share of cells | at most 32% | 14.4% (15,888 of 110,307 cells) | scripts/check_layout.tcl, R8 |
-| Utilization over the L | 52% in the final layout | 49.2% (cells, taps and memories 19,589 um2 of 39,814 um2) | scripts/check_layout.tcl, R8 |
-| Static IR drop per rail | at most 3% | the command's ir check: 2 of 2 items | R8 |
-| Line and branch coverage | at least 90% | the command's coverage check: 3 of 3 items; 99.7% and 98.6% in `make ci` at c998c07 | R8; c998c07 |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | the command's mutants check, R8; `make mutant-traces` in R8's RTL checks |
-| Final netlist against the RTL | equal | the command's rtl check: 7 of 7 items, 9 of 43,220 compare points resting on random cycles; `make netlist-traces`: 10 of 10 runs | R8 |
-| `make signoff` from an empty folder | about five hours | 3 h 25 min 53 s (R8, f355d02, final layout after 2 h 51 min; R7 at 144ea63 did the same work in 2 h 18 min 44 s) | R8 |
+| Cells | 100,000 (planned size at three lanes) | 98,545 synthesized (the command's synth_cells); 109,237 in the final layout, taps and clock tree included, fillers not | R10; scripts/check_layout.tcl |
+| Setup and hold after the clock tree | no negative slack | SS setup -10.1 ps (TNS -0.36 ns); hold +21.8 ps at SS, -4.5 ps at FF | R9's tree, kept in R10; flow's summary |
+| Setup at global route, SS | no negative slack | -16.0 ps (TNS -0.023 ns), hold -7.0 ps at FF, after the clock balance took clk's spread from 60.3 to 56.8 ps; -8.3 ps and +1.9 ps before it | R9, kept in R10 |
+| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -36.7 ps (TNS -0.106 ns); hold -6.4 ps at SS, -11.3 ps at FF with scan_en free; 0 routing markers | R9, kept in R10 |
+| Setup and hold after routing, both modes, three corners | no negative slack | the command's slack check: 42 of 42 items; worst setup +7.50 ps (SS) and worst hold +1.37 ps (FF) over both modes and three corners | R10 |
+| Core skew | at most 80 ps | 63.1 ps at SS, 57.4 ps at TT, 54.7 ps at FF (func, 14,053 registers of clk) | scripts/check_clock.tcl, R10 |
+| Clock-pin slew at TT | at most 60 ps | **missed**: 62.1 ps, 4 of 14,438 pins over 60 ps, both modes (u_rst_core.rst[5], [6], [13], [14]); the command's clocks check: 14 of 16 items, 62.098 ps | scripts/check_clock.tcl and the command's clocks check, R10 (R8: 51.7 ps, 16 of 16) |
+| Data-pin slew | at most 320 ps | the command's electrical check: 13 of 13 items | R10 |
+| Idle power / full load | at most 15% | 6.7% (1.400 of 20.935 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py, R10 |
+| Partial load / full load | at most 40% | 28.2% (5.913 of 20.935 mW, same) | scripts/power.py, R10 |
+| Flops behind clock gates | at least 90% | 98.2% (scripts/gated_flops.tcl: PASS) | scripts/gated_flops.tcl, R10 |
+| SLVT share of cells | at most 32% | 16.7% (18,279 of 109,237 cells) | scripts/check_layout.tcl, R10 |
+| Utilization over the L | 52% in the final layout | 49.0% (cells, taps and memories 19,489 um2 of 39,814 um2) | scripts/check_layout.tcl, R10 |
+| Static IR drop per rail | at most 3% | the command's ir check: 2 of 2 items | R10 |
+| Line and branch coverage | at least 90% | the command's coverage check: 3 of 3 items; 99.7% and 98.6% in `make ci` at c998c07 | R10; c998c07 |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | the command's mutants check, R10; `make mutant-traces` in R10's RTL checks |
+| Final netlist against the RTL | equal | the command's rtl check: 7 of 7 items, 9 of 43,220 compare points resting on random cycles; `make netlist-traces`: 10 of 10 runs | R10 |
+| `make signoff` from an empty folder | about five hours | **missed** in R9 (e8613b1): its flow alone took 5 h 12 min to the final stage; R8 at f355d02 took 3 h 25 min 53 s. R10, from R9's copied folder, took 1 h 23 min | R9, R8, R10 |
 
 ## RTL freeze
 
@@ -129,7 +134,7 @@ Icarus Verilog 13, KLayout and Python 3.
 | `make ci-place` | Synthesis, floorplan and global placement with scan stitching, each stage redone only when its inputs' content changed |
 | `make place` | The rest of placement: buffering, legalization and timing repair |
 | `make route` | The clock tree, then global routing with the clock balance, the design, setup and hold repairs and threshold swaps, detailed routing and filler |
-| `make eco` | The ECO on the routed layout's extraction: threshold swaps for setup in rounds, hold mended by slower thresholds on the failing paths and at the launching flops' clock buffers, slew by faster drivers or lighter loads; the swaps are then made on the routed database in a session of its own that fails unless every wire, patches included, is kept |
+| `make eco` | The ECO on the routed layout's extraction: threshold swaps for setup in rounds, hold mended by slower thresholds on the failing paths, then by clock cells at other thresholds (the launching flops' slower, the capturing flops' faster), each trial judged on the extraction read again, slew by faster drivers or lighter loads; the swaps are then made on the routed database in a session of its own that fails unless every wire, patches included, is kept |
 | `make final` | Everything up to the ECO, then the final layout, its extraction and GDS |
 | `make views` | The hand-off views at SS, TT and FF, one session a corner, and each mode's constraints written flat, side by side |
 | `make check-models` | Each corner's Liberty model against the block's own timing on the final layout at that corner |
@@ -147,7 +152,8 @@ Icarus Verilog 13, KLayout and Python 3.
 
 On this machine (15 cores, 47 GB) a clean CI run (`bash .ci/run` in a fresh clone of f355d02, empty
 HOME, nothing else running) took 11 minutes 0 seconds; at 2181cb7,
-beside R9's ECO, it passed in 23 minutes 25 seconds. `make signoff`
+beside R9's ECO, it passed in 23 minutes 25 seconds, and at adb40b2,
+beside R10's ECO, in 16 minutes 58 seconds. `make signoff`
 from an empty folder took 3 hours 25 minutes 53 seconds in R8 (R8,
 run record 18: the final layout after 2 hours 51 minutes, then the
 command's run of 29 minutes beside `make views`, the model check and the
@@ -162,14 +168,17 @@ work=DIR` judges it.
 
 ## Open items
 
-- The mended RTL (e8613b1) has no closed layout. R9 ended its ECO with
-  hold -11.3 ps at FF on the path from scan_in[6] to a scan flop's SI,
-  a port path with no cell that a threshold swap can slow, and -6.4 ps
-  at SS; hold buffers on the routed layout are off, so the ECO has no
-  mend for it. The command's slack check failed on it: hold -3.7 ps at
-  FF, 3 endpoints; its verdict is not known (run record 19). The
-  next step is a delay cell on that port path in the ECO, or a hold
-  margin at global route that covers it.
+- The mended RTL (e8613b1) has no closed layout. R10 meets setup and
+  hold in the command (slack 42 of 42) but misses the clock-pin slew at
+  TT on four flops of the core's reset synchronizer, u_rst_core.rst[5],
+  [6], [13] and [14]: 62.1 ps against 60 ps. The tree builder put them on
+  a leaf whose buffer stands 64 um away; the tree stage's split at 60 ps
+  at SS read them at 53.6 ps on its estimate, against 67.0 ps at SS on the
+  routed extraction. Threshold swaps reach 60.4 ps at best, and the one
+  try at a split on the routed layout (R10b, R10c) ended with DRT-1231
+  and 1.4 million violations in detailed route, so it is out of the flow
+  again (run record 20). Trial T1 splits at 50 ps at the tree stage instead; it was at global
+  route when this was written, and it is not in the flow.
 - Run time: R9 took longer than five hours (its flow alone 5 h 12 min to
   the final stage): global route 80 min, of which 20 min was the hold
   repair of 381 endpoints at FF, and detailed route 156 min, whose
@@ -184,15 +193,16 @@ work=DIR` judges it.
   ten runs for any of the seven survivors. That is simulation, not a
   proof; 22 never fires in those runs and 29 only inside reset, and why 6
   and 16 cannot be seen is not worked out.
-- Hold margin: the final layout meets hold by 0.6 ps at FF on the flow's
-  extraction, after 37 cells of the failing scan paths and three clock
-  leaf buffers of engine_clk went to RVT in the ECO. The scan links run
-  straight from one flop's QN to the next flop's SI, so nothing in the
-  path is left to slow; the clock balance at global route, needed because
-  the spread was 83.7 ps, took hold at FF from +6.7 to -4.0 ps, and
-  routing to -9.3 ps. A trial that repairs once more after the padding
-  (global route +8.4 ps at FF, setup -14.9 ps) is in run record 17 and
-  not in the flow.
+- Hold margin: R10 meets hold by 1.37 ps at FF in the command and misses
+  it by 0.8 ps at FF on the flow's own final extraction, whose port
+  budgets take the clock's mean arrival 7.5 ps earlier than the command
+  does (run record 20). Its worst paths are scan links straight from one
+  flop's QN to the next flop's SI and the port path from scan_in[6], which
+  the ECO mends only through clock cells at other thresholds: five in
+  R10. Why R9's placement put that port's first flop behind a 26 ps wire
+  buffer with so little delay left was not looked into. A trial that
+  repairs once more after the padding at global route (R7, run record
+  17) and X1 (below) are not in the flow.
 - The slew misses on net15910 (63 loads on a BUFx10 at SLVT, 322.3 ps
   against 320 ps at FF) are mended by 30 loads at LVT; the net itself is
   not split, and its loads' setup slack is what the guard of 20 ps left.
@@ -220,8 +230,9 @@ work=DIR` judges it.
   driven to lane 0 through a 170 ps BUFx3 stage. That fanout is what the
   swaps work around, and it is still there.
 - Hold buffers on the routed layout are off since R4b (their route met
-  DRT-1231 and then 1.4 million markers); the ECO mends hold by threshold
-  swaps only.
+  DRT-1231 and then 1.4 million markers), and so is any other cell added
+  there: R10c's one clock buffer met the same (run record 20). The ECO
+  mends hold by threshold swaps only, on data paths and on clock cells.
 - CI time: one clean CI run took 11 minutes 0 seconds alone (run
   record 18); that is one measurement, not a spread.
 - The machine that held R4's to R6b's folders was replaced during R4g's
