@@ -67,4 +67,9 @@ export CAP_MARGIN  = 20
 export WCG_BALANCE_WINDOW = 45
 export WCG_BALANCE_STEP   = 22
 export WCG_BALANCE_ROUNDS = 10
-export WCG_SPLIT_SLEW     = 60
+# Clock nets are split at 50 ps at SS on the estimated wires, not at the
+# 60 ps that sign-off allows at TT: in R9 the reset synchronizer's four
+# farthest flops read 53.6 ps at SS on the tree's estimate and 62.1 ps at TT
+# (67.0 at SS) on the routed layout's extraction, 64 um from their leaf
+# buffer, and failed the command's clocks check.
+export WCG_SPLIT_SLEW     = 50

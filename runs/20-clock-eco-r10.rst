@@ -155,7 +155,8 @@ That is the failure that ended hold buffers on the routed layout in R4b
 to R4d (1,432,584 markers, run record 15). R10c was stopped at 06:12:04
 before its retry, and the split on the routed layout was taken out of
 the flow again (de88315): the ECO starts from the routed database as at
-adb40b2, so R10 is the layout of the flow as it stands. Why this
+adb40b2, so R10 is the layout of that flow (the tree stage has
+changed since, after trial T1 below). Why this
 router, given three nets to route, works over the whole block and
 breaks it was not worked out.
 
@@ -194,8 +195,54 @@ took clk's spread from 125.3 to 56.0 ps (R9: 123.0 to 55.7). After the
 tree's repair, the flow's summary read setup -10.1 ps at SS (TNS -0.34
 ns, R9 -0.36), hold +3.9 ps at SS and -10.7 ps at FF (TNS -0.33 ns;
 R9: +21.8 and -4.5 ps, TNS -0.039 ns); both runs' hold repair stopped at
-its cap of 3,314 buffers (RSZ-0060). Its global route was still running
-when this part was written.
+its cap of 3,314 buffers (RSZ-0060). On the tree's estimate at SS the four
+synchronizer flops now read 14.8 ps (R9: 53.6), and the worst register
+clock pin 49.0 ps (u_solver.lane_chol/CLK).
+
+Its global route (05:38 to 06:46, at 14 threads, beside R10b and R10c)
+gave, in the flow's summaries at SS and FF with scan_en free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point in global route
+     - T1
+     - R9
+   * - Before the repairs
+     - setup -53.3 ps; hold -5.1 ps at SS, -13.7 ps at FF
+     - -59.0 ps; +3.7 and -13.0 ps
+   * - After setup repair
+     - -21.4 ps; -13.2 ps at FF
+     - -13.9 ps; -16.6 ps
+   * - After the threshold swaps
+     - -1.5 ps; -1.1 ps at FF
+     - -8.9 ps; -2.9 ps
+   * - After hold repair (465 buffers at 434 endpoints; R9 381
+       endpoints)
+     - -4.0 ps; +2.3 ps at FF
+     - -8.3 ps; +1.9 ps
+   * - After the clock balance (rounds of 9, 6 and 0 buffers; the first
+       widened the spread from 60.1 to 61.5 ps, the end 58.7 ps)
+     - setup -6.4 ps (TNS -0.023 ns); hold -0.1 ps at SS, -4.5 ps at FF
+       (TNS -0.068 ns)
+     - -16.0 ps (TNS -0.023 ns); -4.2 and -7.0 ps (TNS -0.162 ns); spread
+       56.8 ps
+   * - Overflow
+     - 0
+     - 0
+
+T1 is better than R9 at global route in setup (by 9.6 ps) and in hold at
+both corners, with no overflow, and it removes the cause of R10's clocks
+miss on the tree's own estimate. Its change is therefore in the flow
+(the commit after 4e56270). It was judged at global route only: its
+detailed route was started at 06:49 in T1's folder and was still running
+when this record was closed, so its routed clock slew, its routed
+timing and its time are not known; the margin of the other clock pins
+to 60 ps at TT after routing (49.0 ps at SS on the estimate, against
+R9's 13.4 ps gap between estimate and extraction on the synchronizer's
+64 um net) is not known either. The balance's first round again widened
+the spread, as in R9 and X1.
 
 CI at adb40b2
 -------------

@@ -522,11 +522,11 @@ without macros. A dash means the stage was not reached.
      - 20-clock-eco-r10
    * - T1
      - adb40b2 with runs/t1-cts.diff
-     - the tree stage's clock split at 50 ps instead of 60, from R9's placement, to global route
-     - -10.1 after the tree
-     - -0.34 after the tree
-     - -10.7 at FF after the tree
-     - global route running when recorded
+     - the tree stage's clock split at 50 ps instead of 60, from R9's placement, to global route; taken into the flow; detailed route left running
+     - -6.4 at global route (R9 -16.0)
+     - -0.023 at global route
+     - -4.5 at FF at global route (R9 -7.0)
+     - 0
      - \-
      - \-
      - 20-clock-eco-r10

@@ -60,8 +60,9 @@ with every known miss.
 
 ## Targets
 
-R10 is the layout of the current RTL and flow (adb40b2, with R9's stages
-through routing kept by content key); R8 is release 1.0 (f355d02, from an
+R10 is the layout of the current RTL with the flow of adb40b2 (R9's
+stages through routing kept by content key; the tree stage has changed
+since, after trial T1); R8 is release 1.0 (f355d02, from an
 empty folder, before the APB mend). Each row names its run.
 
 | Target | Limit | Measured | Run |
@@ -177,8 +178,12 @@ work=DIR` judges it.
   routed extraction. Threshold swaps reach 60.4 ps at best, and the one
   try at a split on the routed layout (R10b, R10c) ended with DRT-1231
   and 1.4 million violations in detailed route, so it is out of the flow
-  again (run record 20). Trial T1 splits at 50 ps at the tree stage instead; it was at global
-  route when this was written, and it is not in the flow.
+  again (run record 20). Trial T1 splits at 50 ps at the tree stage instead of 60:
+  the four flops then read 14.8 ps on the tree's estimate, and global
+  route ended with setup -6.4 ps and hold -4.5 ps at FF (R9: -16.0 and
+  -7.0 ps), no overflow. That change is in the flow now, judged at
+  global route only: T1's detailed route had not ended when this was
+  written, and no layout of the flow as it stands exists.
 - Run time: R9 took longer than five hours (its flow alone 5 h 12 min to
   the final stage): global route 80 min, of which 20 min was the hold
   repair of 381 endpoints at FF, and detailed route 156 min, whose
