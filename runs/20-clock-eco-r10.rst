@@ -68,7 +68,7 @@ views and the command's run were redone. CI ran beside its ECO (below).
   clock gate and leaf buffer above the scan_in[6] path's flop (-11.3 to
   -4.9 ps on the flow's extraction) and clkbuf_leaf_28_u_solver.engine_clk,
   which mended the two queue_data scan links (-3.0 and -1.5 ps); 292
-  swaps in all, 25 minutes.
+  swaps in all, about 27 minutes (03:31 to 03:58).
 - Final layout, the flow's extraction: setup +7.5 ps at SS, hold +11.3
   ps at SS and -0.8 ps at FF.
 - The command (excerpts, r10-signoff.txt): SIGNOFF FAIL, 26 checks
@@ -82,6 +82,9 @@ views and the command's run were redone. CI ran beside its ECO (below).
   cells; utilization over the L 49.0%; power idle 6.7% and partial 28.2%
   of full load (excerpts, r10-power.txt); gated flops 98.2%; scan flush,
   netlist traces (10 of 10 runs) and routing passed.
+- The views at SS, TT and FF, written one session a corner, and the
+  model check: every checked arc within its limit at each corner, and the
+  check failed, as it must, on the FF model timed at SS.
 - The same four pins were over 60 ps on R9's layout: R9's own layout
   checks, which finished after its record was written, read 62.1 ps at TT
   there too. The ECO did not cause it.
@@ -235,7 +238,7 @@ gave, in the flow's summaries at SS and FF with scan_en free:
 T1 is better than R9 at global route in setup (by 9.6 ps) and in hold at
 both corners, with no overflow, and it removes the cause of R10's clocks
 miss on the tree's own estimate. Its change is therefore in the flow
-(the commit after 4e56270). It was judged at global route only: its
+(4e884d3). It was judged at global route only: its
 detailed route was started at 06:49 in T1's folder and was still running
 when this record was closed, so its routed clock slew, its routed
 timing and its time are not known; the margin of the other clock pins

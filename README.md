@@ -190,6 +190,11 @@ work=DIR` judges it.
   second iteration went only from 5,092 to 3,740 violations (R8: 4,249
   to 153). Synthesis to the tree also ran 20 to 80% slower than R8's,
   with short runs of the benches and the mutant group beside them.
+  A run from an empty folder of the flow as it stands has not been made;
+  at R9's pace it would not fit in one session, so R10 and T1 reused R9's
+  stages by content key. R10's ECO took about 27 minutes (the clock step's five
+  trials included) and the command's run 40 minutes (2,384 s by its own
+  count).
 - Mutants: 23 of 30 caught, three short of the bar, after the clock
   change added survivors 6 and 16 in the gate enables. The command's
   proof replaced none, under its 20 s CPU limit at any patience; retried
