@@ -257,3 +257,9 @@ command's groups gave design 14 of 14, bench 14 of 14, coverage 3 of 3,
 mutants open on its row, lock not applicable in a clone; the flow through
 global placement, ``--early`` (placement, constrained, exceptions and sdc
 passed) and the floorplan check passed.
+
+``bash .ci/run`` in a fresh clone of 4e884d3 with an empty HOME, beside
+T1's detailed route (at a lower priority while CI ran), from 06:53:08
+to 07:20:05: passed (exit status 0) in 26 minutes 57 seconds, with the
+same groups and results as at adb40b2. The commits after 4e884d3 change
+only records and documents.

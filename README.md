@@ -154,7 +154,8 @@ Icarus Verilog 13, KLayout and Python 3.
 On this machine (15 cores, 47 GB) a clean CI run (`bash .ci/run` in a fresh clone of f355d02, empty
 HOME, nothing else running) took 11 minutes 0 seconds; at 2181cb7,
 beside R9's ECO, it passed in 23 minutes 25 seconds, and at adb40b2,
-beside R10's ECO, in 16 minutes 58 seconds. `make signoff`
+beside R10's ECO, in 16 minutes 58 seconds; at 4e884d3, beside a
+detailed route, in 26 minutes 57 seconds. `make signoff`
 from an empty folder took 3 hours 25 minutes 53 seconds in R8 (R8,
 run record 18: the final layout after 2 hours 51 minutes, then the
 command's run of 29 minutes beside `make views`, the model check and the
