@@ -31,7 +31,8 @@ bar is open on its 'tool:' row, and the clocks check failed on the
 clock-pin slew, 62.098 ps at TT against 60 ps, on four flops of the
 core's reset synchronizer that the tree builder left 64 um from their
 leaf buffer. R9's layout has the same four pins; only a change where the
-tree is built mends them (run record 20). No run from an empty folder
+tree is built mends them, and the tree stage now splits such nets at 50
+ps instead of 60 (trial T1, judged at global route only; run record 20). No run from an empty folder
 has been made of the flow as it stands, and R9, the last one, took over
 the five hours such a run may take. The figures in the table below are
 R10's where the row says so, and R8's (release 1.0, whose layout
