@@ -240,7 +240,10 @@ both corners, with no overflow, and it removes the cause of R10's clocks
 miss on the tree's own estimate. Its change is therefore in the flow
 (4e884d3). It was judged at global route only: its
 detailed route was started at 06:49 in T1's folder and was still running
-when this record was closed, so its routed clock slew, its routed
+when this record was closed (pin access about 8 minutes; violations
+34,124 after the first iteration in 39 minutes and 4,988 after the
+second in 44, against R9's 32,557 and 5,092; the third was under way at
+08:30), so its routed clock slew, its routed
 timing and its time are not known; the margin of the other clock pins
 to 60 ps at TT after routing (49.0 ps at SS on the estimate, against
 R9's 13.4 ps gap between estimate and extraction on the synchronizer's
