@@ -69,6 +69,7 @@ write_timing_summary $reports/5_1_grt_hold.txt
 # comes after the repairs, because the resizer stopped on an inconsistent
 # parasitics state (EST-0104) whenever it ran after a padding round, on G1
 # and in trials on F1's tree.
+# WCG_GRT_BALANCE_ROUNDS sets the rounds; flow/route.mk says why it is 0.
 set ::wcg_balance::parasitics -global_routing
 ::wcg_balance::configure
 # The pads and splits that the tree stage added keep their names in the

@@ -1,12 +1,17 @@
 # Routing settings
 
 # Repair at global route
-# The clock balance and the design, setup and hold repairs run again on
-# global-route parasitics (flow/global_route_repair.tcl), each edit routed
-# incrementally. The stock repair at this step stays off, because it
-# repairs hold with scan_en held and so misses the shift paths.
+# The design, setup and hold repairs run again on global-route parasitics
+# (flow/global_route_repair.tcl), each edit routed incrementally. The stock
+# repair at this step stays off, because it repairs hold with scan_en held
+# and so misses the shift paths.
 export SKIP_INCREMENTAL_REPAIR = 1
-export WCG_GRT_BALANCE_ROUNDS  = 3
+# The clock balance at global route runs no round. On R9's and T1's
+# global routes its three rounds moved the spread from 60.3 to 56.8 ps and
+# from 60.1 to 58.7 ps, took worst setup at SS from -8.3 to -16.0 ps and
+# from -4.0 to -6.4 ps, and hold at FF from +1.9 to -7.0 ps and from +2.3
+# to -4.5 ps, in about 26 minutes of the stage.
+export WCG_GRT_BALANCE_ROUNDS  = 0
 
 # Threshold swaps after the repairs: margin in ps, share of the failing
 # endpoints and iterations. They took about 15 minutes of G4's stage.
