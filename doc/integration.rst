@@ -236,7 +236,7 @@ running.
      - Asserted alone, at the ports
    * - rst_n
      - 64 clk periods (65.1 ns in functional mode), and at least 4 pclk periods
-     - req_ready and tap_valid fall on the second rising clk edge after rst_n falls. A request in flight is lost, so a tap stream can stop without tap_last, and the consumer must drop that request. APB accesses end with pslverr during the reset and for up to 2 pclk and 6 clk periods after it, except one already waiting when rst_n falls, which may take effect and may still end with pslverr. An access that ends after that window is answered normally, even if it began during the reset. pclk must run while rst_n is low. req_ready rises on the fifth or sixth clk edge after rst_n rises.
+     - req_ready and tap_valid fall on the second rising clk edge after rst_n falls. A request in flight is lost, so a tap stream can stop without tap_last, and the consumer must drop that request. APB accesses end with pslverr during the reset and for up to 2 pclk and 6 clk periods after it, except one already waiting when rst_n falls, which may take effect and may still end with pslverr. An access that ends after that window is answered normally, even if it began during the reset. pclk may stop between APB accesses. rst_n must stay low for its minimum length with pclk running. req_ready rises on the fifth or sixth clk edge after rst_n rises.
    * - presetn
      - 4 pclk periods (40 ns)
      - pready and pslverr are low from the second pclk edge after presetn falls until it rises. An access that presetn cuts off may or may not take effect, and never takes effect twice. An access that begins in the first pclk cycle after the release is answered. The request and tap streams carry on.

@@ -232,9 +232,9 @@ Throughput
 ----------
 
 A sustained stream of full-size requests (16 pilots, 48 outputs)
-completes one request every 13,000/LANES + 700 cycles or fewer (7,200 at
-two lanes, 5,120 at three, 3,950 at four), measured as the mean spacing
-of tap_last beats at steady state with tap_ready held high. A full-size
+completes one request every 7,200 cycles or fewer at two lanes, 5,120 at
+three and 3,950 at four (about 13,000/LANES + 700), measured as the mean
+spacing of tap_last beats at steady state with tap_ready held high. A full-size
 request taken by an idle, enabled block offers its first beat at most
 7,700 clk cycles after the edge that takes it at two lanes, 5,600 at
 three and 4,600 at four.
@@ -372,8 +372,8 @@ asserted alone, at any time, and each is released on its own clock.
      - As both of the above. The first APB access that begins 8 clk and 4 pclk periods after both have ended is answered normally.
 
 From the second pclk edge after presetn falls until presetn rises, pready
-and pslverr are low. pclk may stop between APB accesses, but must run
-while rst_n is low. The table keeps its
+and pslverr are low. pclk may stop between APB accesses. rst_n must stay
+low for its minimum length with pclk running. The table keeps its
 contents through either reset, but the low-half staging register is
 cleared by rst_n.
 
