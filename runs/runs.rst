@@ -522,7 +522,7 @@ without macros. A dash means the stage was not reached.
      - 20-clock-eco-r10
    * - T1
      - adb40b2 with runs/t1-cts.diff
-     - the tree stage's clock split at 50 ps instead of 60, from R9's placement, to global route; taken into the flow; detailed route left running
+     - the tree stage's clock split at 50 ps instead of 60, from R9's placement, to global route; taken into the flow; its detailed route died with the session in its third iteration
      - -6.4 at global route (R9 -16.0)
      - -0.023 at global route
      - -4.5 at FF at global route (R9 -7.0)
@@ -530,6 +530,16 @@ without macros. A dash means the stage was not reached.
      - \-
      - \-
      - 20-clock-eco-r10
+   * - R11
+     - 6600440
+     - make signoff from an empty folder, no balance rounds at global route; global route ended at 11:22:40, detailed route under way when recorded
+     - -4.0 at global route
+     - -0.029 at global route
+     - +2.3 at FF at global route
+     - 0
+     - \-
+     - \-
+     - 21-r11
 
 Stage times
 -----------

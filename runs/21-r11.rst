@@ -1,0 +1,81 @@
+Run 21: R11, make signoff from an empty build folder with the tree's split at 50 ps and no balance at global route
+===================================================================================================================
+
+R10 (run record 20) met the command's slack check on R9's routed layout,
+but failed its clocks check on four flops of the core's reset
+synchronizer, and it rested on R9's stages kept in a copied build folder.
+Trial T1 took the tree stage's clock split from 60 to 50 ps, and was
+judged at global route only. R11 is the first run of the flow as it
+stands from an empty build folder.
+
+Before the run
+--------------
+
+T1's detailed route, left running at the end of the last session in
+/var/cache/wcg-t1, died with that session in its third iteration (20%
+done, 4,988 violations after the second). Its routed result is not
+known.
+
+Both R9 and T1 read their timing at global route before and after the
+clock balance there (flow's summaries, SS and FF, func, scan_en free):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Point
+     - R9 (tree split at 60 ps)
+     - T1 (tree split at 50 ps)
+   * - Before the balance
+     - setup -8.3 ps; hold +25.2 ps at SS, +1.9 ps at FF; spread 60.3 ps
+     - setup -4.0 ps; hold +27.4 ps at SS, +2.3 ps at FF; spread 60.1 ps
+   * - After three rounds
+     - setup -16.0 ps; hold -4.2 ps at SS, -7.0 ps at FF; spread 56.8 ps
+     - setup -6.4 ps; hold at FF -4.5 ps; spread 58.7 ps
+   * - Time of the rounds
+     - about 26 minutes
+     - about 27 minutes
+
+The rounds moved the spread by 1.4 to 3.5 ps, made setup and hold worse
+in both runs, and took over a third of the stage's repair script. Commit
+6600440 sets WCG_GRT_BALANCE_ROUNDS to 0 (flow/route.mk); the balance
+code stays and still reports the spread.
+
+R11
+---
+
+``make signoff`` at 6600440 in a new worktree, its build folder a new,
+empty folder under /var/cache, started at 09:27:38 with the Makefile's
+thread counts (10 for the flow, 14 for routing, 11 for the command).
+The RTL checks ran beside the flow in its first stages; nothing else ran
+on the machine.
+
+The flow is deterministic at these thread counts. The databases of
+synthesis, the floorplan and placement carry the same SHA-1 in the
+flow's logs as R9's (b1b4df8240b1, a836878a80d6, c838c1521f55), and the
+tree's the same as T1's (2c30b45dd11e). Global route then reads as T1's
+up to the point where the balance began, and ends there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Stage (log end)
+     - R11 minutes
+     - R9 minutes
+   * - Synthesis (09:33:08)
+     - 5.5
+     - 3.9
+   * - Floorplan, placement and repair (09:55:35)
+     - 22.5
+     - 19.5
+   * - Clock tree, balance and repair (10:24:57)
+     - 28.2
+     - 24.0
+   * - Global route with its repairs (11:22:40)
+     - 57.5
+     - 74.4
+
+Global route ended with no overflow, 465 and then 43 hold buffers, setup
+-4.0 ps at SS (TNS -0.029 ns), hold +27.4 ps at SS and +2.3 ps at FF,
+and clk's spread at 60.1 ps on global-route parasitics.
