@@ -79,3 +79,60 @@ up to the point where the balance began, and ends there:
 Global route ended with no overflow, 465 and then 43 hold buffers, setup
 -4.0 ps at SS (TNS -0.029 ns), hold +27.4 ps at SS and +2.3 ps at FF,
 and clk's spread at 60.1 ps on global-route parasitics.
+
+Detailed route (13:42:55 with the filler) took 139.7 minutes (R9: about
+158), with 26,955, 4,219, 3,232, 100 and 0 violations after its five
+iterations (R9: 32,557, 5,092, 3,740, 91, 11, 5, 5, 0), and no antenna
+violation.
+
+The routed layout's extraction, before the ECO (the ECO's first
+summary, scan_en free): setup -6.2 ps at SS (TNS -0.012 ns, 21
+endpoints), hold +1.0 ps at SS and -5.6 ps at FF (one endpoint, from
+u_drain.tap_data[63]/QN to the scan input of u_mem_ports.u_pmem1.rdata[17]).
+R9 had -36.7 ps, -6.4 ps and -11.3 ps there.
+
+The ECO (14:02:00) swapped 49 cells to a faster threshold for setup in
+one round (setup +5.6 ps) and 5 cells to a slower one for hold in one
+round (hold +4.4 ps with scan_en free); the clock step found nothing to
+try, and there were no slew or capacitance misses. Its apply session
+swapped the 54 cells and changed no wire. It took 18 minutes (R10: 27).
+
+The command on R11's final layout (excerpts, r11-signoff.txt)
+-------------------------------------------------------------
+
+The command's run began after the final stage (about 14:16) and printed
+its verdict at about 14:55: SIGNOFF OPEN, 27 passed, open: mutants,
+none failed. slack passed 42 of 42 items (worst setup +5.58 ps, worst
+hold +3.62 ps over both modes and three corners, runs/signoff.csv), and
+clocks passed 16 of 16: R10's clock-pin slew miss is gone. The mutants
+check caught the same 23 of 30 with the same seven survivors (6, 10, 16,
+20, 21, 22, 29), so its 'tool:' row was retried in this run and stands.
+runs/signoff.csv now holds R11's figures (the command's --record).
+
+The project's checks on the same layout (build/logs of the run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - R11
+   * - Clock-pin slew at TT (scripts/check_clock.tcl)
+     - at most 38.9 ps (u_corr_eval.slot11_q[1]/CLK), 0 of 14,438 pins
+       over 60 ps, both modes (R10: 62.1 ps)
+   * - Core skew, func
+     - 70.8 ps at SS, 62.3 ps at TT, 57.8 ps at FF (R10: 63.1, 57.4,
+       54.7), against 80 ps
+   * - Cells and SLVT share (scripts/check_layout.tcl)
+     - 109,296 cells, 18,303 SLVT (16.7%)
+   * - Utilization over the L
+     - 49.0% (19,494 of 39,814 um2)
+   * - Gated flops
+     - 98.2%, PASS
+   * - Scan flush on the final database
+     - PASS
+   * - Netlist traces
+     - 10 of 10 runs
+   * - Views and the model check
+     - every checked arc within its limit at SS, TT and FF; the FF model
+       timed at SS fails, as it must

@@ -532,13 +532,13 @@ without macros. A dash means the stage was not reached.
      - 20-clock-eco-r10
    * - R11
      - 6600440
-     - make signoff from an empty folder, no balance rounds at global route; global route ended at 11:22:40, detailed route under way when recorded
-     - -4.0 at global route
-     - -0.029 at global route
-     - +2.3 at FF at global route
+     - make signoff from an empty folder, no balance rounds at global route: SIGNOFF OPEN, 27 passed, mutants open on the 'tool:' row; slack 42 of 42, clocks 16 of 16
+     - -4.0 at global route; -6.2 routed; +5.58 (the command, worst of both modes and three corners)
+     - -0.029 at global route; -0.012 routed; 0 after the ECO
+     - +2.3 at FF at global route; -5.6 at FF routed; +3.62 (the command)
      - 0
-     - \-
-     - \-
+     - 0 after 5 iterations
+     - 15,132 (the command's cell_area_um2)
      - 21-r11
 
 Stage times
