@@ -1,5 +1,26 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Meadowfoam-WCG is commit 6600440, with the records and
+documents of the commits after it, which change no input of the flow.
+It replaces release 1.0 and holds the APB mend of e8613b1. It is not
+signed off: the sign-off command's verdict on its layout is SIGNOFF OPEN
+(27 checks passed, none failed, the mutant bar open on its 'tool:'
+row), and only SIGNOFF PASS is signed off.
+
+Its release run, R11, was one ``make signoff`` from an empty build
+folder at 6600440 on this machine (15 cores, 47 GB), with the Makefile's
+thread counts, from 09:27:38 to 15:00:14 on 2026-12-29 (5 hours 32
+minutes 36 seconds, exit status 0; run record 21). That is over the
+five hours that a run from an empty folder may take. The command's
+figures are in runs/signoff.csv; slack passed 42 of 42 items (worst
+setup +5.58 ps, worst hold +3.62 ps), and clocks 16 of 16.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Meadowfoam-WCG is commit f355d02, with the records and
 documents of the commits after it. It is not signed off: the sign-off
@@ -10,13 +31,9 @@ is signed off.
 Release 1.0 holds a fault of the APB crossing that was found after it:
 the core's reset could change the response flag while the bridge
 sampled it, so a read could return a damaged word without pslverr. The
-RTL is mended at e8613b1 (run record 19), but that RTL has no closed
-layout yet, so no later release replaces 1.0; a user of 1.0 should not
-reset the core while software uses the APB port. The nearest candidate,
-R10 at adb40b2 (run record 20), meets setup and hold in the command but
-fails its clocks check on four clock pins at 62.1 ps against 60 ps at
-TT, and rests on R9's stages kept in a copied folder; no run from an
-empty folder has been made of the flow as it stands.
+RTL is mended at e8613b1 (run record 19), and release 1.1 carries the
+mend; a user of 1.0 should not reset the core while software uses the
+APB port.
 
 Two earlier versions of this note named other commits. 8093dcb (run
 R4d) is withdrawn: the command's run on R4d's final layout (R4e, run
@@ -26,8 +43,8 @@ incremental global route. 2bf05a5 (run R7d) was a candidate only: its
 layout rested on R7's stages through routing, kept by content key in a
 copied build folder, and no run from an empty folder was made on it.
 
-The release run
----------------
+Release 1.0's run
+-----------------
 
 R8 was one ``make signoff`` from an empty build folder at commit f355d02
 on this machine (15 cores, 47 GB), with the Makefile's thread counts,

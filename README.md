@@ -9,45 +9,25 @@ which leave two per beat on a 64-bit stream. It is hardened as one flat
 ASAP7 macro, `wcg`, at 983.04 MHz, with five SRAM macros on an L-shaped
 outline whose northeast corner is left to the channel estimator's SRAMs.
 
-![R10's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r10.png)
+![R11's routed layout after the ECO, cells coloured by unit: lanes red, orange and olive, solver control purple, evaluator green, memory ports blue, drain cyan, APB pink, clock-tree and other unnamed cells grey, macros dark grey](runs/final-r11.png)
 
-The picture shows the final layout of R10 (run record 20), filler and
+The picture shows the final layout of R11 (run record 21), filler and
 tap cells left out, drawn by scripts/unit_boxes.tcl and
 scripts/unit_picture.py. Each lane lies in one piece in its region. The
 northeast notch is empty, and so is most of the south arm east of the
 factor memories.
 
-**Status: not signed off; the current RTL has no closed layout.** The
-RTL changed at e8613b1: the core's reset could change the APB response
-flag while the bridge sampled it, so a read could return a damaged word
-without pslverr (run record 19). R10 is `make signoff` at adb40b2 in a
-build folder copied from R9's, so its stages through routing are R9's
-from an empty folder at e8613b1, kept by content key; its ECO, final
-layout and sign-off were run anew. The ECO's new clock step mended R9's
-hold miss: the command's slack check passed, 42 of 42 items, worst setup
-+7.50 ps and worst hold +1.37 ps. The command's verdict on R10 is
-SIGNOFF FAIL (excerpts, r10-signoff.txt): 26 checks passed, the mutant
-bar is open on its 'tool:' row, and the clocks check failed on the
-clock-pin slew, 62.098 ps at TT against 60 ps, on four flops of the
-core's reset synchronizer that the tree builder left 64 um from their
-leaf buffer. R9's layout has the same four pins; only a change where the
-tree is built mends them, and the tree stage now splits such nets at 50
-ps instead of 60 (trial T1, judged at global route only; run record 20). No run from an empty folder
-has been made of the flow as it stands, and R9, the last one, took over
-the five hours such a run may take. The figures in the table below are
-R10's where the row says so, and R8's (release 1.0, whose layout
-predates the mend) elsewhere.
-
-R8's result: one `make signoff` from an empty build folder at commit f355d02, the
-release 1.0 commit (run record 18). It took 3 hours 25 minutes 53
-seconds on this machine. On its final layout the command gave SIGNOFF
-OPEN: 27 checks passed, none failed, and the mutant bar is open on its
-'tool:' row; only SIGNOFF PASS is signed off. `signoff run --release`
-on the same layout afterwards gave SIGNOFF FAIL: 28 checks passed, the
-figures matched runs/signoff.csv (record, 22 of 22), and the mutant bar
-failed, since a release allows no open item. R8 repeats R7d's
-layout to the digit: every flow log reads the same once time and memory
-lines are left out, and the ECO made the same 397 swaps.
+**Status: release 1.1 (commit 6600440), not signed off.** R11 is one
+`make signoff` from an empty build folder at 6600440, the release 1.1
+commit (run record 21, doc/release.rst). It took 5 hours 32 minutes 36
+seconds on this machine, over the five hours such a run may take, and
+ended with exit status 0. On its final layout the command gave SIGNOFF
+OPEN (excerpts, r11-signoff.txt): 27 checks passed, none failed, and the
+mutant bar is open on its 'tool:' row; only SIGNOFF PASS is signed off.
+slack passed 42 of 42 items (worst setup +5.58 ps, worst hold +3.62 ps)
+and clocks 16 of 16. R11 carries the APB mend of e8613b1, which release
+1.0 (f355d02, R8) lacks. The figures in the table below are R11's
+unless a row names another run.
 
 The command's rtl check passes on the final netlist. It had failed on
 every earlier layout, and the pending row called that the command's
@@ -61,34 +41,31 @@ with every known miss.
 
 ## Targets
 
-R10 is the layout of the current RTL with the flow of adb40b2 (R9's
-stages through routing kept by content key; the tree stage has changed
-since, after trial T1); R8 is release 1.0 (f355d02, from an
-empty folder, before the APB mend). Each row names its run.
+R11 is release 1.1 (6600440, from an empty folder). Each row names its run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the model | all beats | the command's bench group: 14 of 14 items | R10 |
-| Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | the command's bench figure, R10 |
+| Function, bit-exact against the model | all beats | the command's bench group: 14 of 14 items | R11 |
+| Full-size set (16 pilots, 48 outputs), three lanes | at most 5,120 cycles | 4,625 cycles | the command's bench figure, R11 |
 | Column recurrence | at most 18 cycles | 16 cycles | solver unit bench, 4b3ffc7 |
-| Cells | 100,000 (planned size at three lanes) | 98,545 synthesized (the command's synth_cells); 109,237 in the final layout, taps and clock tree included, fillers not | R10; scripts/check_layout.tcl |
-| Setup and hold after the clock tree | no negative slack | SS setup -10.1 ps (TNS -0.36 ns); hold +21.8 ps at SS, -4.5 ps at FF | R9's tree, kept in R10; flow's summary |
-| Setup at global route, SS | no negative slack | -16.0 ps (TNS -0.023 ns), hold -7.0 ps at FF, after the clock balance took clk's spread from 60.3 to 56.8 ps; -8.3 ps and +1.9 ps before it | R9, kept in R10 |
-| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -36.7 ps (TNS -0.106 ns); hold -6.4 ps at SS, -11.3 ps at FF with scan_en free; 0 routing markers | R9, kept in R10 |
-| Setup and hold after routing, both modes, three corners | no negative slack | the command's slack check: 42 of 42 items; worst setup +7.50 ps (SS) and worst hold +1.37 ps (FF) over both modes and three corners | R10 |
-| Core skew | at most 80 ps | 63.1 ps at SS, 57.4 ps at TT, 54.7 ps at FF (func, 14,053 registers of clk) | scripts/check_clock.tcl, R10 |
-| Clock-pin slew at TT | at most 60 ps | **missed**: 62.1 ps, 4 of 14,438 pins over 60 ps, both modes (u_rst_core.rst[5], [6], [13], [14]); the command's clocks check: 14 of 16 items, 62.098 ps | scripts/check_clock.tcl and the command's clocks check, R10 (R8: 51.7 ps, 16 of 16) |
-| Data-pin slew | at most 320 ps | the command's electrical check: 13 of 13 items | R10 |
-| Idle power / full load | at most 15% | 6.7% (1.400 of 20.935 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py, R10 |
-| Partial load / full load | at most 40% | 28.2% (5.913 of 20.935 mW, same) | scripts/power.py, R10 |
-| Flops behind clock gates | at least 90% | 98.2% (scripts/gated_flops.tcl: PASS) | scripts/gated_flops.tcl, R10 |
-| SLVT share of cells | at most 32% | 16.7% (18,279 of 109,237 cells) | scripts/check_layout.tcl, R10 |
-| Utilization over the L | 52% in the final layout | 49.0% (cells, taps and memories 19,489 um2 of 39,814 um2) | scripts/check_layout.tcl, R10 |
-| Static IR drop per rail | at most 3% | the command's ir check: 2 of 2 items | R10 |
-| Line and branch coverage | at least 90% | the command's coverage check: 3 of 3 items; 99.7% and 98.6% in `make ci` at c998c07 | R10; c998c07 |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | the command's mutants check, R10; `make mutant-traces` in R10's RTL checks |
-| Final netlist against the RTL | equal | the command's rtl check: 7 of 7 items, 9 of 43,220 compare points resting on random cycles; `make netlist-traces`: 10 of 10 runs | R10 |
-| `make signoff` from an empty folder | about five hours | **missed** in R9 (e8613b1): its flow alone took 5 h 12 min to the final stage; R8 at f355d02 took 3 h 25 min 53 s. R10, from R9's copied folder, took 1 h 23 min | R9, R8, R10 |
+| Cells | 100,000 (planned size at three lanes) | 98,545 synthesized (the command's synth_cells); 109,296 in the final layout, taps and clock tree included, fillers not | R11; scripts/check_layout.tcl |
+| Setup and hold after the clock tree | no negative slack | SS setup -10.1 ps (TNS -0.36 ns); hold at FF -10.7 ps | T1's tree, the same database as R11's; flow's summary |
+| Setup at global route, SS | no negative slack | -4.0 ps (TNS -0.029 ns), hold +2.3 ps at FF, no overflow | R11 |
+| Setup and hold on the routed layout before the ECO, extracted | no negative slack | SS setup -6.2 ps (TNS -0.012 ns); hold +1.0 ps at SS, -5.6 ps at FF with scan_en free; 0 routing violations | R11 |
+| Setup and hold after routing, both modes, three corners | no negative slack | the command's slack check: 42 of 42 items; worst setup +5.58 ps and worst hold +3.62 ps over both modes and three corners | R11 |
+| Core skew | at most 80 ps | 70.8 ps at SS, 62.3 ps at TT, 57.8 ps at FF (func, 14,053 registers of clk) | scripts/check_clock.tcl, R11 |
+| Clock-pin slew at TT | at most 60 ps | 38.9 ps, 0 of 14,438 pins over 60 ps, both modes; the command's clocks check: 16 of 16 items | scripts/check_clock.tcl and the command's clocks check, R11 |
+| Data-pin slew | at most 320 ps | the command's electrical check: 13 of 13 items | R11 |
+| Idle power / full load | at most 15% | 6.7% (1.409 of 20.946 mW, standard cells, final netlist with its tree, extracted, bench activity, TT) | scripts/power.py, R11 |
+| Partial load / full load | at most 40% | 28.3% (5.923 of 20.946 mW, same) | scripts/power.py, R11 |
+| Flops behind clock gates | at least 90% | 98.2% (scripts/gated_flops.tcl: PASS) | scripts/gated_flops.tcl, R11 |
+| SLVT share of cells | at most 32% | 16.7% (18,303 of 109,296 cells) | scripts/check_layout.tcl, R11 |
+| Utilization over the L | 52% in the final layout | 49.0% (cells, taps and memories 19,494 um2 of 39,814 um2) | scripts/check_layout.tcl, R11 |
+| Static IR drop per rail | at most 3% | the command's ir check: 2 of 2 items | R11 |
+| Line and branch coverage | at least 90% | the command's coverage check: 3 of 3 items; 99.7% and 98.6% in `make ci` at c998c07 | R11; c998c07 |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30 (a listed miss, held as a fault of the command); no output changes in any cycle for any of the seven survivors | the command's mutants check, R11; `make mutant-traces` in R11's RTL checks |
+| Final netlist against the RTL | equal | the command's rtl check: 7 of 7 items, 9 of 43,220 compare points resting on random cycles; `make netlist-traces`: 10 of 10 runs | R11 |
+| `make signoff` from an empty folder | about five hours | **missed**: 5 h 32 min 36 s (global route 57.5 min, detailed route 139.7 min); R9 took about 6 h, R8 3 h 25 min 53 s | R11, R9, R8 |
 
 ## RTL freeze
 
@@ -171,32 +148,19 @@ work=DIR` judges it.
 
 ## Open items
 
-- The mended RTL (e8613b1) has no closed layout. R10 meets setup and
-  hold in the command (slack 42 of 42) but misses the clock-pin slew at
-  TT on four flops of the core's reset synchronizer, u_rst_core.rst[5],
-  [6], [13] and [14]: 62.1 ps against 60 ps. The tree builder put them on
-  a leaf whose buffer stands 64 um away; the tree stage's split at 60 ps
-  at SS read them at 53.6 ps on its estimate, against 67.0 ps at SS on the
-  routed extraction. Threshold swaps reach 60.4 ps at best, and the one
-  try at a split on the routed layout (R10b, R10c) ended with DRT-1231
-  and 1.4 million violations in detailed route, so it is out of the flow
-  again (run record 20). Trial T1 splits at 50 ps at the tree stage instead of 60:
-  the four flops then read 14.8 ps on the tree's estimate, and global
-  route ended with setup -6.4 ps and hold -4.5 ps at FF (R9: -16.0 and
-  -7.0 ps), no overflow. That change is in the flow now, judged at
-  global route only: T1's detailed route had not ended when this was
-  written, and no layout of the flow as it stands exists.
-- Run time: R9 took longer than five hours (its flow alone 5 h 12 min to
-  the final stage): global route 80 min, of which 20 min was the hold
-  repair of 381 endpoints at FF, and detailed route 156 min, whose
-  second iteration went only from 5,092 to 3,740 violations (R8: 4,249
-  to 153). Synthesis to the tree also ran 20 to 80% slower than R8's,
-  with short runs of the benches and the mutant group beside them.
-  A run from an empty folder of the flow as it stands has not been made;
-  at R9's pace it would not fit in one session, so R10 and T1 reused R9's
-  stages by content key. R10's ECO took about 27 minutes (the clock step's five
-  trials included) and the command's run 40 minutes (2,384 s by its own
-  count).
+- Run time: R11, the release run from an empty folder, took 5 h 32 min
+  36 s, over the five hours: global route 57.5 min (the balance rounds
+  are off since 6600440) and detailed route 139.7 min over five
+  iterations (run record 21). R8 did the same stages in 31.3 and 75.0
+  min on this machine with another design state; what would take detailed
+  route back there was not tried.
+- The clock-pin slew miss of R10 (62.1 ps at TT on four flops of the
+  core's reset synchronizer) is mended by the tree stage's split at 50
+  ps (R11: 38.9 ps at most). The try at a split on the routed layout
+  (R10b, R10c) ended with DRT-1231 and 1.4 million violations; its
+  detailed route assigned tracks to every net of the block
+  (463,650 vertical wires, as in a full route), and why it did was not
+  worked out (run record 20).
 - Mutants: 23 of 30 caught, three short of the bar, after the clock
   change added survivors 6 and 16 in the gate enables. The command's
   proof replaced none, under its 20 s CPU limit at any patience; retried
@@ -205,17 +169,14 @@ work=DIR` judges it.
   ten runs for any of the seven survivors. That is simulation, not a
   proof; 22 never fires in those runs and 29 only inside reset, and why 6
   and 16 cannot be seen is not worked out.
-- Hold margin: R10 meets hold by 1.37 ps at FF in the command and misses
-  it by 0.8 ps at FF on the flow's own final extraction, whose port
-  budgets take the clock's mean arrival 7.5 ps earlier than the command
-  does (run record 20). Its worst paths are scan links straight from one
-  flop's QN to the next flop's SI and the port path from scan_in[6], which
-  the ECO mends only through clock cells at other thresholds: five in
-  R10. Why R9's placement put that port's first flop behind a 26 ps wire
-  buffer with so little delay left was not looked into. A trial that
-  repairs once more after the padding at global route (R7, run record
-  17) and X1 (below) are not in the flow.
-- The slew misses on net15910 (63 loads on a BUFx10 at SLVT, 322.3 ps
+- Hold margin: R11 meets hold by 3.62 ps in the command and by 4.4 ps
+  on the flow's own final extraction with scan_en free (run record 21).
+  Before the ECO its worst hold path ran from u_drain.tap_data[63] to a
+  scan input of u_mem_ports.u_pmem1 (-5.6 ps at FF). R11 shares R9's
+  placement, and why it put scan_in[6]'s first flop behind a wire
+  buffer with so little delay left (R9's and R10's worst path) was not
+  looked into.
+- In R10, the slew misses on net15910 (63 loads on a BUFx10 at SLVT, 322.3 ps
   against 320 ps at FF) are mended by 30 loads at LVT; the net itself is
   not split, and its loads' setup slack is what the guard of 20 ps left.
 - Nine cells that the flow's don't-use list bars are in the final
