@@ -136,3 +136,7 @@ The project's checks on the same layout (build/logs of the run):
    * - Views and the model check
      - every checked arc within its limit at SS, TT and FF; the FF model
        timed at SS fails, as it must
+
+``make signoff`` ended at 15:00:14 with exit status 0, after 5 hours 32
+minutes 36 seconds: over the five hours that a run from an empty folder
+may take. R11 is the release run of release 1.1 (commit 6600440).
